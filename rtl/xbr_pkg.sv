@@ -17,7 +17,7 @@ package xbr_pkg;
 
   // Cells and output buffering
   localparam int CELL_BEATS  = 8;
-  localparam int FIFO_DEPTH  = 8;
+  localparam int FIFO_DEPTH  = 16;
   localparam int CREDIT_POOL = 32;
 
 endpackage
