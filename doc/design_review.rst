@@ -1,0 +1,202 @@
+========================
+Hornby-XBR design review
+========================
+
+This table keeps the faults found in the architecture plan and the
+interface, each with its fix. Rows R1 to R11 restate the findings of the
+Design review of the architecture plan, section Findings, which were made
+before design work began. Rows S1 onward are later findings. Each row names a failing
+case, and the test or run that covers it. The runs table records which of
+these have run and their results, and a later change to the architecture adds
+its findings here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A slot whose beat was missing took a credit that the output queue never
+       returned. With a pool of 16, sixteen missing beats left C at 0, the next
+       cell was admitted (0 + 8 <= 8 + 0) and could never leave, and the output
+       and every port waiting on it stalled until a core reset.
+     - serious
+     - Every granted cell leaves as eight beats, a missing beat as zeros. C
+       changes only on departures and returned credits.
+     - Protocol-error run: one port drops beats for more cells than
+       ``CREDIT_POOL``, then permutation traffic at 100%, with C never below 0
+       and equal to ``CREDIT_POOL`` at idle.
+   * - R2
+     - Port 3 raised ``beat_last`` on beat 5 of a cell for output 0 and port
+       9's clean cell followed. The output queue saw a cell of five beats and
+       then one of eleven, three of them from port 3. A missing eighth beat did
+       the same.
+     - serious
+     - ``egr_last`` comes from the slot position, and ``beat_last`` is only
+       checked.
+     - Protocol-error run: the scoreboard checks that every egress cell is
+       eight beats with ``last`` on the eighth after early, late and missing
+       ``beat_last``.
+   * - R3
+     - With ``scan_en`` timed against ``scan_ph0`` at 2.0 ns, the ``scan_ph1``
+       flops captured 1.25 ns after the edge, a setup slack of about -1.2 ns at
+       the slow corner. Every other reference left the next phase at least
+       0.8 ns short.
+     - serious
+     - One non-scan flop on ``scan_ph3``, the last phase, samples ``scan_en``,
+       and its output ANDed with ``scan_mode`` drives every scan enable. Each
+       phase gets at least 1.25 ns and the port 3 ns.
+     - Shift timing at both corners. Scan shift simulation with ``scan_en``
+       changed 2.0 ns after a phase edge.
+   * - R4
+     - The core left reset at the third edge after ``rst_n`` rose. An ingress
+       buffer with its own synchronizer presented a request one cycle earlier,
+       the request was dropped, and the port waited for a grant forever.
+       Credit pulses in those cycles were lost.
+     - serious
+     - A registered ``req_ready`` rises in the cycle in which the whole core
+       leaves reset, and each output starts with ``CREDIT_POOL`` credits
+       instead of start-up pulses.
+     - Start run: a request, a beat and a credit in the cycle before and after
+       ``req_ready`` rises, of which exactly the later ones are taken.
+   * - R5
+     - About 1,700 wires leave the spine's south end. A 40 um spine holds 1,458
+       tracks on M5 and M7 before straps, too few once straps and the router's
+       reduction are taken off, and with M3 it ran at about 96% of its tracks
+       before repeater pin access.
+     - serious
+     - The spine is sized from tracks at 50 to 75 um and the die at about
+       190 x 670 um. The spine is the top's own region, since no 10 um channel
+       could carry it.
+     - Global route of the top with its real pins and straps: no overflow,
+       with each layer's usage in the spine reported.
+   * - R6
+     - 3,600 um2 of synthesized cells in 54 x 136 um gave 50% before scan.
+       Scan flops added about 300 um2 and the tree and repair 8 to 24% more, so
+       the routed tile stood at 58 to 67%.
+     - serious
+     - The tile is sized from the synthesized area times 1.1 for scan and 1.15
+       for the tree and repair at 50% outside the keep-out, and utilization is
+       measured on the routed tile.
+     - CI floorplan check on the placed tile, and the utilization script on
+       the routed tile.
+   * - R7
+     - At a saturated output's next decision B is 8 and about 3 + L credits
+       are out. With 12 credits, depth 8 kept full rate and depth 4 fell to
+       about 84%.
+     - serious
+     - ``CREDIT_POOL`` is 32, and the specification states the bound
+       ``CREDIT_POOL`` >= 19 + L - ``FIFO_DEPTH``, which holds for L up to 17
+       at every depth from 4 to 16.
+     - Sustained run at depths 4 and 16 with L = 17, which must print
+       ``permutation_throughput_pct`` 100.
+   * - R8
+     - At 20,000 synthesized instances the sizing rule picks depth 16 and adds
+       about 2,200 instances a tile, which looks like logic added for size.
+     - serious
+     - No change. The requirements give 4 to 16 for this choice after trial
+       synthesis, and with R7 every depth serves the function, since a deeper
+       FIFO keeps line rate behind a slower output queue. The count is
+       reported as measured.
+     - Synthesis count at the chosen depth recorded against the estimate,
+       with the depth runs of R7.
+   * - R9
+     - With ``OUT_ENABLE[5]`` clear, a port whose head cell was for output 5
+       could send nothing else.
+     - minor
+     - No change to the logic. The specification states that a disabled
+       output pauses like one without credit.
+     - ``OUT_ENABLE`` run: an output is disabled mid-traffic and enabled
+       again, and no cell is lost or doubled.
+   * - R10
+     - 124 um of spine edge gives 1,291 M4 slots two tracks apart, fewer than
+       the 1,406 pins.
+     - minor
+     - The pins use M4 and M6.
+     - CI floorplan check of pin sides and layers.
+   * - R11
+     - The budget counted 60 ps of launch and 25 ps of setup. The RVT scan flop
+       at the slow corner gives 97 to 118 ps and 33 to 44 ps, which leaves
+       about 515 ps for a spine stage estimated at 350 to 450 ps.
+     - minor
+     - The stage budgets use the scan-flop figures.
+     - Placed timing at the slow corner with scan flops in.
+   * - S1
+     - One rotating pointer for all classes. Port 15 at class 3
+       alternates between output X and an idle output while ports 10 and 20 at
+       class 0 always request X. Each class-3 grant to port 15 sets the
+       pointer to 16, so port 20 wins every class-0 round and port 10 is never
+       granted.
+     - serious
+     - Each output keeps one pointer per class, and a grant moves only the
+       winner's class pointer.
+     - Contention run, in which port 10 must be granted.
+   * - S2
+     - The Johnson counter keeps whatever state it held when ``scan_mode``
+       rises. From 11 the first ``scan_clk`` edge raises ``scan_ph2``, so the
+       tester cannot know which edge starts ``scan_ph0`` and times ``scan_in``
+       against the wrong edge.
+     - serious
+     - The counter is cleared while ``scan_mode`` is 0, ``scan_clk`` is
+       stopped while ``scan_mode`` changes, and the first ``scan_clk`` rising
+       edge afterwards raises ``scan_ph0``.
+     - Mode-change run and the scan shift simulation.
+   * - S3
+     - A counter cleared only at ``scan_clk`` edges keeps its power-up state
+       when the tester holds ``scan_clk`` low through functional mode, which
+       brings back the case of S2.
+     - serious
+     - The counter and the ``scan_en`` flop are cleared asynchronously while
+       ``scan_mode`` is 0. They are non-scan flops, so the asynchronous clear
+       keeps them off the chains.
+     - Scan shift simulation from a random start state with ``scan_clk`` held
+       low before entry.
+   * - S4
+     - The ``scan_en`` flop is cleared while ``scan_mode`` is 0 and first
+       samples ``scan_en`` at the fourth ``scan_clk`` edge. A tester that holds
+       ``scan_en`` high and presents the first bit at the first edge finds that
+       round 1 captured instead, so every pattern is loaded one bit short.
+     - minor
+     - No change to the logic. The interface specification states that round
+       1 after entry captures and the first shift is round 2.
+     - Scan shift simulation, which counts bits from round 2.
+   * - S5
+     - After a shift the registers hold scan data. An output whose credit
+       count C was loaded with 0 never sends again, and pending bits loaded
+       with 1 produce grants to ports that made no request.
+     - serious
+     - The interface specification requires both resets at their minimum
+       lengths after ``scan_mode`` falls and before any functional traffic.
+     - Mode-change run, which applies both resets before traffic resumes.
+   * - S6
+     - A credit is counted in a cycle in which C equals ``CREDIT_POOL`` and a
+       beat departs. Read before the departure the rule drops it and pulses
+       ``crd_error``, and read after it the credit is kept. A bench and RTL
+       built on the two readings disagree on ``crd_error`` and on C.
+     - minor
+     - The interface specification applies the check after the same cycle's
+       departure, so that credit is kept.
+     - Credit run, with a credit counted in a departure cycle at full credit.
+   * - S7
+     - A core reset of 16 ``clk`` cycles lasts 13.7 ns, less than two
+       ``reg_clk`` cycles. The register block's synchronizer of ``req_ready``
+       can miss it and acknowledge a ``PORT_ERROR`` access while the core is
+       in reset.
+     - minor
+     - ``rst_n`` must also stay low for at least 8 ``reg_clk`` cycles.
+     - Reset run at the minimum lengths, with an error-register access in
+       each cycle of the reset.
+   * - S8
+     - A tile synthesized at 2,200 um2 instead of 3,600 um2 is about
+       48 x 120 um, and its spine edge south of the keep-out is 108 um, shorter
+       than the 124 um over which R10 counted the pin slots.
+     - minor
+     - The pin plan is a rule on the edge that is left. The 1,406 pins need
+       77 um on M4 and M6 two tracks apart, so any outline taller than 89 um
+       holds them.
+     - CI floorplan check, which holds the pins to the edge south of the
+       keep-out.
