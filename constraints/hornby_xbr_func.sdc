@@ -1,0 +1,87 @@
+# Hornby-XBR top, functional mode
+
+# Core clock
+create_clock -name clk -period 853.333 [get_ports clk]
+
+# Register clock
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+
+# Shift clock and phases
+# The phases exist in this mode too, because the scan_en flop runs on scan_ph3 and would otherwise be
+# unclocked. The counter is held clear while scan_mode is 0, so none of them toggles.
+create_clock -name scan_clk -period 1250 [get_ports scan_clk]
+# Phase 0 follows the first counter flop, which rises on scan_clk edges 1 and 5 of every 4.
+create_generated_clock -name scan_ph0 -source [get_ports scan_clk] -edges {1 5 9} [get_pins u_test_clock.u_phase0_driver/Y]
+# Phase 1 follows the second counter flop, one scan_clk period later.
+create_generated_clock -name scan_ph1 -source [get_ports scan_clk] -edges {3 7 11} [get_pins u_test_clock.u_phase1_driver/Y]
+# Phase 2 is the first counter flop inverted.
+create_generated_clock -name scan_ph2 -source [get_ports scan_clk] -edges {5 9 13} [get_pins u_test_clock.u_phase2_driver/Y]
+# Phase 3 is the second counter flop inverted.
+create_generated_clock -name scan_ph3 -source [get_ports scan_clk] -edges {7 11 15} [get_pins u_test_clock.u_phase3_driver/Y]
+
+# Hold test controls
+# Functional use ties scan_mode low, so every clock multiplexer selects clk or reg_clk.
+set_case_analysis 0 [get_ports scan_mode]
+# Functional use ties scan_en low, so every scan flop takes its functional input.
+set_case_analysis 0 [get_ports scan_en]
+
+# Apply uncertainty and variation
+set_clock_uncertainty -setup 26 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# Drive and load the ports
+# Set abstract_views before reading this file when timing views are written, because the view would
+# otherwise count the input driver into every arc.
+set_load 5 [all_outputs]
+if {![info exists ::abstract_views] || !$::abstract_views} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+
+# Count budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set register [at_mean_arrival reg_clk]
+
+# Ingress and grants
+set south_inputs [get_ports {req_valid* req_dest* req_class* beat_* scan_in*}]
+set_input_delay {*}$core -max 340 $south_inputs
+set_input_delay {*}$core -min 0 $south_inputs
+set south_outputs [get_ports {req_ready gnt_valid* scan_out*}]
+set_output_delay {*}$core -max 340 $south_outputs
+set_output_delay {*}$core -min 0 $south_outputs
+
+# Egress and credits
+set_output_delay {*}$core -max 385 [get_ports egr_*]
+set_output_delay {*}$core -min 0 [get_ports egr_*]
+set_input_delay {*}$core -max 425 [get_ports crd_return*]
+set_input_delay {*}$core -min 0 [get_ports crd_return*]
+
+# Register port
+set register_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set_input_delay {*}$register -max 4500 $register_inputs
+set_input_delay {*}$register -min 0 $register_inputs
+set register_outputs [get_ports {reg_ack reg_rdata*}]
+set_output_delay {*}$register -max 4500 $register_outputs
+set_output_delay {*}$register -min 0 $register_outputs
+
+# Reset pins
+# rst_n and reg_rst_n are asynchronous and reach only their two-flop synchronizers. One core period
+# bounds the wire into the first stage, and hold is not checked on an asynchronous edge.
+set_max_delay 853.333 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}] -comment "asynchronous reset pins, synchronized on arrival"
+
+# Register and core clocks
+# reg_clk comes from its own source and has no phase relation to clk. Paths stay timed (-allow_paths)
+# so that the bounds below apply to them.
+set_clock_groups -asynchronous -allow_paths -group clk -group reg_clk
+# Every crossing ends on a two-flop synchronizer, or on a clear mask that is held while the clear
+# request is synchronized. One core period, the shorter of the two, bounds each one.
+set_max_delay 853.333 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay 853.333 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+# Hold has no meaning between unrelated edges.
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

@@ -1,0 +1,197 @@
+# Hornby-XBR top
+
+include = "signoff/hornby_xbr.limits.toml"
+design = "design.json"
+patience = 3
+
+# Functional and shift IR are variants that differ only in power. For the worst shift window, run
+# with -D variant=shift -D run=test=scan,seed=8 -D window=shift_window.
+name = "hornby_xbr-$variant"
+
+[vars]
+variant = "func"
+run = "test=workload"
+window = "workload"
+
+# Tile views from the tile flow
+tile_views = "build/flow/xbr_tile/results/asap7/xbr_tile/base"
+
+[files]
+synth = "build/synth/hornby_xbr/synth.v"
+def = "build/flow/hornby_xbr/results/asap7/hornby_xbr/base/6_final.def"
+gds = "build/flow/hornby_xbr/results/asap7/hornby_xbr/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hornby_xbr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hornby_xbr_shift.sdc"]
+
+# The tile, hardened once and placed eight times
+[[macro]]
+name = "xbr_tile"
+lef = "$tile_views/xbr_tile.lef"
+gds = "$tile_views/6_final.gds"
+report = "build/signoff/xbr_tile-$variant/report.json"
+lib = { slow = "$tile_views/xbr_tile_slow.lib", typical = "$tile_views/xbr_tile_typical.lib", fast = "$tile_views/xbr_tile_fast.lib" }
+
+# The phases are defined in func only to clock the scan_en flop, at their own divided period
+[[timing.clock]]
+name = "scan_ph*"
+modes = ["func"]
+period_ns = 5.0
+
+# Scan ports in func sit on the south edge with the ingress
+[[timing.port]]
+name = "scan_in"
+modes = ["func"]
+input_ns = [0.0, 0.34]
+
+[[timing.port]]
+name = "scan_out"
+modes = ["func"]
+output_ns = [0.0, 0.34]
+
+# Pin resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "both resets are asynchronous at the pins and are released through two-flop synchronizers, reg_rst_n in both clocks"
+
+# Register block to core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.out_enable_reg*"]
+reason = "each OUT_ENABLE bit crosses on its own two-flop synchronizer, and a change only pauses or resumes its output"
+
+# Write-one-to-clear handshake and core readiness
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.clear_request*", "u_errors.clear_acknowledge*", "u_reset.req_ready*"]
+reason = "the clear request and its acknowledge are levels that each side holds until the other answers, and req_ready is a level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.port_error_clear*", "u_regs.output_error_clear*"]
+reason = "the clear masks are held from the write until the acknowledge, and the core applies them only on the pulse from the synchronized request"
+
+# Core error bits to the register block
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_errors.port_error*", "u_errors.output_error*"]
+reason = "each sticky error bit is read through its own two-flop synchronizer and changes at most once between clears"
+
+# Test controls
+[[crossing]]
+scheme = "static"
+from = ["scan_mode"]
+reason = "scan_mode is set while every clock is stopped and held for the whole test, and case analysis holds it in both modes"
+
+# Scan is stitched by the flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops and inserts the top's own eight chains between scan_in and the first lockup latch"
+
+# Lockup latches between chain segments
+[[allow]]
+what = "latch"
+names = ["g_chain*u_latch"]
+reason = "a lockup latch, transparent while its launching clock is low, sits at every crossing between the top's chain and a tile and between tiles"
+
+# Word addresses
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are 32-bit words at byte addresses, and the two byte-lane bits of reg_addr are ignored"
+
+# Power
+# Feed points are the bumps of the 45 um array, VDD and VSS alternating, on the top's M9 straps.
+[power]
+mode = "$variant"
+workload = "$run"
+from_ns = "${window}_start_ns"
+to_ns = "${window}_end_ns"
+sources.VDD = [
+  ["M9", 7.310, 19.800],
+  ["M9", 7.310, 109.800],
+  ["M9", 7.310, 199.800],
+  ["M9", 7.310, 289.800],
+  ["M9", 7.310, 379.800],
+  ["M9", 7.310, 469.800],
+  ["M9", 7.310, 559.800],
+  ["M9", 7.310, 649.800],
+  ["M9", 52.310, 64.800],
+  ["M9", 52.310, 154.800],
+  ["M9", 52.310, 244.800],
+  ["M9", 52.310, 334.800],
+  ["M9", 52.310, 424.800],
+  ["M9", 52.310, 514.800],
+  ["M9", 52.310, 604.800],
+  ["M9", 97.310, 19.800],
+  ["M9", 97.310, 109.800],
+  ["M9", 97.310, 199.800],
+  ["M9", 97.310, 289.800],
+  ["M9", 97.310, 379.800],
+  ["M9", 97.310, 469.800],
+  ["M9", 97.310, 559.800],
+  ["M9", 97.310, 649.800],
+  ["M9", 142.310, 64.800],
+  ["M9", 142.310, 154.800],
+  ["M9", 142.310, 244.800],
+  ["M9", 142.310, 334.800],
+  ["M9", 142.310, 424.800],
+  ["M9", 142.310, 514.800],
+  ["M9", 142.310, 604.800],
+  ["M9", 187.310, 19.800],
+  ["M9", 187.310, 109.800],
+  ["M9", 187.310, 199.800],
+  ["M9", 187.310, 289.800],
+  ["M9", 187.310, 379.800],
+  ["M9", 187.310, 469.800],
+  ["M9", 187.310, 559.800],
+  ["M9", 187.310, 649.800],
+]
+sources.VSS = [
+  ["M9", 3.310, 64.800],
+  ["M9", 3.310, 154.800],
+  ["M9", 3.310, 244.800],
+  ["M9", 3.310, 334.800],
+  ["M9", 3.310, 424.800],
+  ["M9", 3.310, 514.800],
+  ["M9", 3.310, 604.800],
+  ["M9", 48.310, 19.800],
+  ["M9", 48.310, 109.800],
+  ["M9", 48.310, 199.800],
+  ["M9", 48.310, 289.800],
+  ["M9", 48.310, 379.800],
+  ["M9", 48.310, 469.800],
+  ["M9", 48.310, 559.800],
+  ["M9", 48.310, 649.800],
+  ["M9", 93.310, 64.800],
+  ["M9", 93.310, 154.800],
+  ["M9", 93.310, 244.800],
+  ["M9", 93.310, 334.800],
+  ["M9", 93.310, 424.800],
+  ["M9", 93.310, 514.800],
+  ["M9", 93.310, 604.800],
+  ["M9", 138.310, 19.800],
+  ["M9", 138.310, 109.800],
+  ["M9", 138.310, 199.800],
+  ["M9", 138.310, 289.800],
+  ["M9", 138.310, 379.800],
+  ["M9", 138.310, 469.800],
+  ["M9", 138.310, 559.800],
+  ["M9", 138.310, 649.800],
+  ["M9", 183.310, 64.800],
+  ["M9", 183.310, 154.800],
+  ["M9", 183.310, 244.800],
+  ["M9", 183.310, 334.800],
+  ["M9", 183.310, 424.800],
+  ["M9", 183.310, 514.800],
+  ["M9", 183.310, 604.800],
+]

@@ -1,0 +1,106 @@
+# Hornby-XBR tile
+
+include = "signoff/xbr_tile.limits.toml"
+design = "designs/xbr_tile.json"
+
+# Functional and shift IR are variants that differ only in power. For the worst shift window, run
+# with -D variant=shift -D run=test=scan,seed=8 -D window=shift_window.
+name = "xbr_tile-$variant"
+
+[vars]
+variant = "func"
+run = "test=workload"
+window = "workload"
+
+[files]
+synth = "build/synth/xbr_tile/synth.v"
+def = "build/flow/xbr_tile/results/asap7/xbr_tile/base/6_final.def"
+gds = "build/flow/xbr_tile/results/asap7/xbr_tile/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/xbr_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/xbr_tile_shift.sdc"]
+
+# Drive and load of every port, as at the top
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Spine inputs: the top's ingress launch and the spine route
+[[timing.port]]
+name = ["req_*", "beat_*", "rst_n", "out_enable", "scan_in"]
+modes = ["func"]
+input_ns = [0.0, 0.57]
+
+# Spine outputs: the spine back south, the grant OR and the top register's setup
+[[timing.port]]
+name = ["gnt_valid", "crd_error", "scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.55]
+
+# Outer edge: the top's pin budgets and the route from the die edge
+[[timing.port]]
+name = "crd_return"
+modes = ["func"]
+input_ns = [0.0, 0.465]
+
+[[timing.port]]
+name = "egr_*"
+modes = ["func"]
+output_ns = [0.0, 0.425]
+
+# Shift: the phase steps of 1.25 ns between the top and the tiles
+[[timing.port]]
+name = ["req_*", "beat_*", "rst_n", "out_enable", "scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 4.32]
+
+[[timing.port]]
+name = "scan_in"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["gnt_valid", "crd_error"]
+modes = ["shift"]
+output_ns = [0.0, 4.3]
+
+[[timing.port]]
+name = "scan_out"
+modes = ["shift"]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "crd_return"
+modes = ["shift"]
+input_ns = [0.0, 2.04]
+
+[[timing.port]]
+name = "egr_*"
+modes = ["shift"]
+output_ns = [0.0, 2.04]
+
+# Tile number
+[[crossing]]
+scheme = "static"
+from = ["tile_id"]
+reason = "tile_id is tied to the tile's number at the top and never changes"
+
+# Scan is stitched by the flow after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops and stitches eight chains after global placement, and the RTL ties scan_out low"
+
+# Power from the top's sustained permutation run, the tile as it stands in the top's bench
+[power]
+mode = "$variant"
+workload = "$run"
+from_ns = "${window}_start_ns"
+to_ns = "${window}_end_ns"
