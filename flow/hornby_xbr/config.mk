@@ -1,0 +1,64 @@
+# Top flow settings
+
+TOP_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_SCRIPTS := $(TOP_ROOT)/flow/scripts
+
+export PLATFORM    = asap7
+export DESIGN_NAME = hornby_xbr
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(TOP_ROOT)/build/synth/hornby_xbr/synth.v
+export SDC_FILE            ?= $(TOP_ROOT)/constraints/hornby_xbr_flow.sdc
+
+# Tile views
+TILE_VIEWS ?= $(TOP_ROOT)/build/flow/xbr_tile/results/asap7/xbr_tile/base
+export TILE_MASTER     = xbr_tile
+export ADDITIONAL_LEFS = $(TILE_VIEWS)/xbr_tile.lef
+
+# Libraries and corners
+export CORNER         = WC
+export ASAP7_USE_VT   = RVT LVT SLVT
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/xbr_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/xbr_tile_fast.lib
+
+# Floorplan
+# The die is derived from the tile outline in the floorplan hook. The spine is sized from its vertical tracks
+# and is the top's own region, so it is no channel between tiles.
+export TOP_SPINE_WIDTH   = 59.94
+export TOP_SOUTH_STRIP   = 43.20
+export TOP_TILE_GAP      = 4.32
+export TOP_OUTER_MARGIN  = 3.24
+export TOP_NORTH_MARGIN  = 2.16
+export TOP_CORE_MARGIN   = 1.08
+export TOP_TILE_ROWS     = 4
+export PRE_FLOORPLAN_TCL  = $(TOP_SCRIPTS)/top_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(TOP_SCRIPTS)/top_tiles.tcl
+export TOP_SOUTH_PIN_SPAN = 130.0
+export IO_CONSTRAINTS     = $(TOP_SCRIPTS)/top_pins.tcl
+export MACRO_PLACE_HALO   = 1.08 1.08
+export MACRO_ROWS_HALO_X  = 1.08
+export MACRO_ROWS_HALO_Y  = 1.08
+export REMOVE_ABC_BUFFERS = 0
+
+# Power grid
+# Bumps alternate VDD and VSS on a 45 um array, so each bump column gets a strap of each supply on M9.
+export TOP_BUMP_PITCH = 45.0
+export TOP_M9_STRAP   = 1.6 2.4
+export TOP_M8_STRAP   = 1.6 2.4 15.0
+export TOP_M7_STRAP   = 0.544 0.48 10.8
+export PDN_TCL        = $(TOP_SCRIPTS)/top_pdn.tcl
+export POST_PDN_TCL   = $(TOP_SCRIPTS)/top_bumps.tcl
+export TOP_SOURCES_FILE ?= $(RESULTS_DIR)/power_sources.toml
+
+# Placement
+export PLACE_DENSITY          = 0.45
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL   = $(TOP_SCRIPTS)/top_place.tcl
+
+# Routing layers
+# Signals stay on M2 to M7, and M8 and M9 carry supply only.
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7

@@ -1,0 +1,22 @@
+# Layout picture from a DEF
+
+foreach lef $::env(TOP_LEFS) {
+  read_lef $lef
+}
+read_def $::env(TOP_DEF)
+
+# Show cells and the grid, hide the signal routing
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Nets/Signal" visible false
+gui::set_display_controls "Nets/Clock" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
+set image [file normalize $::env(TOP_IMAGE)]
+file delete -force $image
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+save_image -area $area -width 600 $image
+if {![file exists $image]} {
+  error "No picture written to $image"
+}
+puts "Top: picture written to $image"

@@ -1,0 +1,56 @@
+# Tile flow settings
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TILE_SCRIPTS := $(PROJECT_ROOT)/flow/scripts
+
+export PLATFORM    = asap7
+export DESIGN_NAME = xbr_tile
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/synth/xbr_tile/synth.v
+export SDC_FILE            ?= $(PROJECT_ROOT)/constraints/xbr_tile_flow.sdc
+
+# Libraries and corners
+export CORNER       = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNERS      = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# Floorplan
+export TILE_CELL_GROWTH  = 1.1 1.15
+export TILE_UTILIZATION  = 0.50
+export TILE_ASPECT       = 2.5
+export TILE_KEEPOUT      = 12.0
+export TILE_CORE_MARGIN  = 1.08
+export PRE_FLOORPLAN_TCL = $(TILE_SCRIPTS)/tile_size.tcl
+export FOOTPRINT_TCL     = $(TILE_SCRIPTS)/tile_floorplan.tcl
+
+# Scan insertion
+export SCAN_CHAINS       = 8
+export SCAN_ENABLE       = scan_en
+export SCAN_CHAIN_FROM   = scan_in[%d]
+export SCAN_CHAIN_TO     = scan_out[%d]
+export SCAN_EXCLUDE      =
+export SCAN_SEGMENTS     =
+export SCAN_LOCKUP_CELL  = DLLx1_ASAP7_75t_R
+export SCAN_CHAIN_FILE   = $(RESULTS_DIR)/xbr_tile_chains.txt
+export POST_FLOORPLAN_TCL = $(TILE_SCRIPTS)/scan_swap.tcl
+
+# Power grid
+export TILE_M6_STRAP    = 0.288 0.096 5.4 0.513
+export PDN_TCL          = $(TILE_SCRIPTS)/tile_pdn.tcl
+
+# Placement
+export PLACE_DENSITY         = 0.55
+export GPL_TIMING_DRIVEN     = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TILE_BAND_OUTER       = 0.00 0.40 *u_fifo* *u_egress*
+export TILE_BAND_COLUMN      = 0.25 0.75 *u_column*
+export TILE_BAND_SPINE       = 0.55 1.00 *_q* *u_filter* *u_ranker* *u_slot* gnt_valid* tile_rst_n* enable*
+export POST_GLOBAL_PLACE_TCL = $(TILE_SCRIPTS)/tile_place.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M6
