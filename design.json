@@ -75,7 +75,7 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/xbr_model.sv",
-  "macros": [],
+  "macros": ["xbr_tile"],
   "platform": "asap7",
   "flow": {
     "config": "flow/hornby_xbr/config.mk",

@@ -31,14 +31,18 @@ TILE_DEFS ?= 2_1_floorplan 2_floorplan 3_3_place_gp 3_place
 .PHONY: flow-tile-floorplan flow-tile-place flow-tile-restart flow-tile-defs flow-tile-report \
   flow-tile-check flow-tile-check-bad flow-tile-abstract flow-tile-clean
 
-# Copy netlist and constraints
+# Copy netlist and constraints, and drop every stage built from older ones
+# The stock flow takes both files as given under -o, so it would not rebuild the stages by itself.
 $(TILE_RESULTS)/1_2_yosys.v: $(TILE_NETLIST)
 	@echo "flow: tile netlist $<"
 	mkdir -p $(@D)
+	rm -f $(@D)/*.odb
 	cp $< $@
 
 $(TILE_RESULTS)/1_2_yosys.sdc: $(TILE_SDC)
+	@echo "flow: tile constraints $<"
 	mkdir -p $(@D)
+	rm -f $(@D)/*.odb
 	cp $< $@
 
 flow-tile-floorplan: $(TILE_RESULTS)/1_2_yosys.v $(TILE_RESULTS)/1_2_yosys.sdc

@@ -67,6 +67,10 @@ foreach supply {VDD VSS} {
   set layers [lsort -unique $layers]
   result [expr {$layers eq "M6"}] supply_pins "$supply pins on [expr {[llength $layers] ? $layers : {no layer}}]"
 }
+foreach supply {VDD VSS} {
+  set status [catch {check_power_grid -net $supply} message]
+  result [expr {!$status}] supply_connected "$supply [expr {$status ? "has cells or shapes cut off ($message)" : "reaches every cell"}]"
+}
 set high_layers {}
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
@@ -168,11 +172,9 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
   incr cell_count
 }
-set free_area [expr {double([$core dx]) * [$core dy] - \
-  double($keepout_x2 - max($keepout_x1, [$core xMin])) * ($keepout_y2 - max($keepout_y1, [$core yMin]))}]
-set free_area [expr {$free_area + double($keepout_x2 - [$core xMax]) * ($keepout_y2 - max($keepout_y1, [$core yMin])) \
-  + double($keepout_y2 - [$core yMax]) * ($keepout_x2 - max($keepout_x1, [$core xMin])) \
-  - double($keepout_x2 - [$core xMax]) * ($keepout_y2 - [$core yMax])}]
+set overlap_x [expr {min($keepout_x2, [$core xMax]) - max($keepout_x1, [$core xMin])}]
+set overlap_y [expr {min($keepout_y2, [$core yMax]) - max($keepout_y1, [$core yMin])}]
+set free_area [expr {double([$core dx]) * [$core dy] - double(max($overlap_x, 0)) * max($overlap_y, 0)}]
 set utilization [expr {$cell_area / $free_area}]
 set target [setting TILE_UTILIZATION]
 result [expr {abs($utilization - $target) <= 0.07}] utilization \

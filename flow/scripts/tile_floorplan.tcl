@@ -28,9 +28,10 @@ foreach layer_name {M1 M2 M3 M4 M5 M6} {
 }
 
 # Shorten the rows that run into the keep-out
+# The row just below it is shortened too, because the keep-out cuts the rail along its upper edge.
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= $keepout_y1 || [$box xMax] <= $keepout_x1} {
+  if {[$box yMax] < $keepout_y1 || [$box xMax] <= $keepout_x1} {
     continue
   }
   set name [$row getName]

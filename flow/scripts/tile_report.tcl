@@ -109,6 +109,8 @@ close $report
 # Append the worst setup paths at the slow corner
 report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 \
   -format end >> $report_file
-report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 \
-  -fields {fanout capacitance slew} >> $report_file
+foreach clock [all_clocks] {
+  report_checks -path_delay max -scenes slow -path_group [get_name $clock] -group_path_count 5 \
+    -endpoint_path_count 1 -fields {fanout capacitance slew} >> $report_file
+}
 puts [exec head -11 $report_file]

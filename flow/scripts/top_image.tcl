@@ -5,11 +5,14 @@ foreach lef $::env(TOP_LEFS) {
 }
 read_def $::env(TOP_DEF)
 
-# Show cells and the grid, hide the signal routing
+# Show cells and tiles, hide the routing and the grid
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Nets/Signal" visible false
 gui::set_display_controls "Nets/Clock" visible false
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Misc/Detailed view" visible true
 set image [file normalize $::env(TOP_IMAGE)]
 file delete -force $image
 set die [[ord::get_db_block] getDieArea]
