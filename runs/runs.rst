@@ -1,0 +1,17 @@
+Runs
+====
+
+One row a run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 26 ps of
+setup uncertainty unless a row says otherwise. Placed figures use ideal clocks and the placer's wire estimate. A dash
+means the run did not reach the stage that gives the figure. Each run has a record of its own,
+whose title begins with the run's name.
+
+====== ============= =========================== ========= ========== ========== ============== ========= ==========
+Run    Level         Stage reached               WNS ps    TNS ps     Hold ps    GR overflow    DRC       Area um2
+====== ============= =========================== ========= ========== ========== ============== ========= ==========
+S1     xbr_tile      synthesis, depths 4, 8, 16  -8        n/a        n/a        -              -         2,561
+T1     xbr_tile      detailed placement, depth 8 +82.3     0          -9.1       -              -         -
+T2     xbr_tile      detailed placement, fences  +75       0          -          -              -         -
+T3     xbr_tile      detailed placement          +82.9     0          -9.5       -              -         -
+P1     hornby_xbr    global route                -657      -312,000   -10        26,357         -         -
+====== ============= =========================== ========= ========== ========== ============== ========= ==========
