@@ -8,9 +8,9 @@ create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 
 # Shift clock and phases
 create_clock -name scan_clk -period 1250 [get_ports scan_clk]
-# Phase 0 follows the first counter flop, which rises on scan_clk edges 1 and 5 of every 4.
+# Phase 0 follows the first counter flop, high for two of every four scan_clk periods.
 create_generated_clock -name scan_ph0 -source [get_ports scan_clk] -edges {1 5 9} [get_pins u_test_clock.u_phase0_driver/Y]
-# Phase 1 follows the second counter flop, one scan_clk period later.
+# Phase 1 follows the second counter flop, one scan_clk period behind.
 create_generated_clock -name scan_ph1 -source [get_ports scan_clk] -edges {3 7 11} [get_pins u_test_clock.u_phase1_driver/Y]
 # Phase 2 is the first counter flop inverted.
 create_generated_clock -name scan_ph2 -source [get_ports scan_clk] -edges {5 9 13} [get_pins u_test_clock.u_phase2_driver/Y]
@@ -68,14 +68,14 @@ set_output_delay {*}$register -max 4500 $register_outputs
 set_output_delay {*}$register -min 0 $register_outputs
 
 # Scan ports
-# scan_in feeds the top's own chains on scan_ph0. scan_en is sampled by one flop on scan_ph3, and the
-# chains end on lockup latches of tiles 3 and 5, which also run on scan_ph3.
+# scan_in feeds the top's own chains on scan_ph0, and scan_en is sampled by one flop on scan_ph3. The
+# chains end on lockup latches of tiles 3 and 5, which open on the falling edge of scan_ph3.
 set_input_delay {*}$first_phase -max 2000 [get_ports scan_in*]
 set_input_delay {*}$first_phase -min 0 [get_ports scan_in*]
 set_input_delay {*}$last_phase -max 2000 [get_ports scan_en]
 set_input_delay {*}$last_phase -min 0 [get_ports scan_en]
-set_output_delay {*}$last_phase -max 2000 [get_ports scan_out*]
-set_output_delay {*}$last_phase -min 0 [get_ports scan_out*]
+set_output_delay {*}$last_phase -clock_fall -max 2000 [get_ports scan_out*]
+set_output_delay {*}$last_phase -clock_fall -min 0 [get_ports scan_out*]
 
 # Reset pins
 # rst_n and reg_rst_n are asynchronous and reach only their two-flop synchronizers. One core period

@@ -10,9 +10,9 @@ create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 # The phases exist in this mode too, because the scan_en flop runs on scan_ph3 and would otherwise be
 # unclocked. The counter is held clear while scan_mode is 0, so none of them toggles.
 create_clock -name scan_clk -period 1250 [get_ports scan_clk]
-# Phase 0 follows the first counter flop, which rises on scan_clk edges 1 and 5 of every 4.
+# Phase 0 follows the first counter flop, high for two of every four scan_clk periods.
 create_generated_clock -name scan_ph0 -source [get_ports scan_clk] -edges {1 5 9} [get_pins u_test_clock.u_phase0_driver/Y]
-# Phase 1 follows the second counter flop, one scan_clk period later.
+# Phase 1 follows the second counter flop, one scan_clk period behind.
 create_generated_clock -name scan_ph1 -source [get_ports scan_clk] -edges {3 7 11} [get_pins u_test_clock.u_phase1_driver/Y]
 # Phase 2 is the first counter flop inverted.
 create_generated_clock -name scan_ph2 -source [get_ports scan_clk] -edges {5 9 13} [get_pins u_test_clock.u_phase2_driver/Y]
@@ -47,6 +47,7 @@ set core [at_mean_arrival clk]
 set register [at_mean_arrival reg_clk]
 
 # Ingress and grants
+# The scan ports sit with the ingress on the south edge and take its budget in this mode.
 set south_inputs [get_ports {req_valid* req_dest* req_class* beat_* scan_in*}]
 set_input_delay {*}$core -max 340 $south_inputs
 set_input_delay {*}$core -min 0 $south_inputs

@@ -2,9 +2,9 @@
 
 # Shift clock and phases
 create_clock -name scan_clk -period 1250 [get_ports scan_clk]
-# Phase 0 follows the first counter flop, which rises on scan_clk edges 1 and 5 of every 4.
+# Phase 0 follows the first counter flop, high for two of every four scan_clk periods.
 create_generated_clock -name scan_ph0 -source [get_ports scan_clk] -edges {1 5 9} [get_pins u_test_clock.u_phase0_driver/Y]
-# Phase 1 follows the second counter flop, one scan_clk period later.
+# Phase 1 follows the second counter flop, one scan_clk period behind.
 create_generated_clock -name scan_ph1 -source [get_ports scan_clk] -edges {3 7 11} [get_pins u_test_clock.u_phase1_driver/Y]
 # Phase 2 is the first counter flop inverted.
 create_generated_clock -name scan_ph2 -source [get_ports scan_clk] -edges {5 9 13} [get_pins u_test_clock.u_phase2_driver/Y]
@@ -48,11 +48,15 @@ set_output_delay {*}$reference(0) -max 2000 $south_outputs
 set_output_delay {*}$reference(0) -min 0 $south_outputs
 
 # Shift enable on scan_ph3
-# scan_en is sampled by one flop on scan_ph3, and the chains end on lockup latches of tiles 3 and 5.
+# scan_en is sampled by one flop on scan_ph3.
 set_input_delay {*}$reference(3) -max 2000 [get_ports scan_en]
 set_input_delay {*}$reference(3) -min 0 [get_ports scan_en]
-set_output_delay {*}$reference(3) -max 2000 [get_ports scan_out*]
-set_output_delay {*}$reference(3) -min 0 [get_ports scan_out*]
+
+# Chain outputs on the falling edge of scan_ph3
+# The chains end on lockup latches of tiles 3 and 5, which open on the falling edge of scan_ph3, so
+# scan_out is budgeted from that edge.
+set_output_delay {*}$reference(3) -clock_fall -max 2000 [get_ports scan_out*]
+set_output_delay {*}$reference(3) -clock_fall -min 0 [get_ports scan_out*]
 
 # Egress and credits on their tile's phase
 # Tile t serves outputs 4t to 4t+3, and its egress and credit pins connect straight to it.

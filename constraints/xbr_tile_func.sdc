@@ -29,8 +29,9 @@ set core [at_mean_arrival clk]
 
 # Spine inputs
 # The top's ingress register launches in 118 ps and the buffered spine takes up to 450 ps, so the
-# broadcast reaches the pins 570 ps after the edge. Reset, enables and the chain links come the same way.
-set spine_inputs [get_ports {req_* beat_* rst_n out_enable* scan_in*}]
+# broadcast reaches the pins 570 ps after the edge. Reset, the tile number, enables and the chain
+# links come the same way.
+set spine_inputs [get_ports {req_* beat_* rst_n out_enable* tile_id* scan_in*}]
 set_input_delay {*}$core -max 570 $spine_inputs
 set_input_delay {*}$core -min 0 $spine_inputs
 
@@ -49,8 +50,3 @@ set_input_delay {*}$core -min 0 [get_ports crd_return*]
 set_output_delay {*}$core -max 425 [get_ports egr_*]
 set_output_delay {*}$core -min 0 [get_ports egr_*]
 
-# Tile number
-# tile_id is tied to a constant at the top and no register launches it. It is bounded like a static
-# input to one period from the pin, and hold does not apply.
-set_max_delay 853.333 -ignore_clock_latency -from [get_ports tile_id*]
-set_false_path -hold -from [get_ports tile_id*] -comment "tile_id is tied at the top"

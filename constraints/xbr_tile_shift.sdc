@@ -28,7 +28,7 @@ set phase [at_mean_arrival clk]
 # The top's ingress register on scan_ph0 launches 1250 ps before the scan_ph1 edge of tiles 1 and 7.
 # With its 118 ps launch and 450 ps of spine, data arrives 5000 - 1250 + 568 ps after the tile's
 # previous edge. The scan_en flop on scan_ph3 stands 1250 ps before tiles 0 and 6 in the same way.
-set spine_inputs [get_ports {req_* beat_* rst_n out_enable* scan_en}]
+set spine_inputs [get_ports {req_* beat_* rst_n out_enable* tile_id* scan_en}]
 set_input_delay {*}$phase -max 4320 $spine_inputs
 set_input_delay {*}$phase -min 0 $spine_inputs
 
@@ -57,8 +57,3 @@ set_input_delay {*}$phase -min 0 [get_ports crd_return*]
 set_output_delay {*}$phase -max 2040 [get_ports egr_*]
 set_output_delay {*}$phase -min 0 [get_ports egr_*]
 
-# Tile number
-# tile_id is tied to a constant at the top and no register launches it. It is bounded like a static
-# input to one core period from the pin, as in functional mode, and hold does not apply.
-set_max_delay 853.333 -ignore_clock_latency -from [get_ports tile_id*]
-set_false_path -hold -from [get_ports tile_id*] -comment "tile_id is tied at the top"

@@ -81,7 +81,7 @@ Port                           Dir  Width   Edge      ``func``      ``shift``
 ============================== ==== ======= ========= ============= =============
 ``clk``                        in   1       spine     853.333 ps    5 ns
 ``rst_n``                      in   1       spine     570 ps in     4,320 ps in
-``tile_id``                    in   3       spine     tied          tied
+``tile_id``                    in   3       spine     570 ps in     4,320 ps in
 ``out_enable``                 in   4       spine     570 ps in     4,320 ps in
 ``req_valid``                  in   32      spine     570 ps in     4,320 ps in
 ``req_dest``                   in   160     spine     570 ps in     4,320 ps in
@@ -101,7 +101,7 @@ Port                           Dir  Width   Edge      ``func``      ``shift``
 ============================== ==== ======= ========= ============= =============
 
 The tile's ``rst_n`` is synchronous to ``clk``. ``tile_id`` is tied to the
-tile's number, and ``out_enable`` changes only after a register write. In the
+tile's number and is registered in the tile like the broadcast, and ``out_enable`` changes only after a register write. In the
 RTL ``scan_out`` is tied low and ``scan_in`` is unused, since the flow stitches
 the chains. Every tile input goes straight to a register, and every tile
 output comes straight from one.

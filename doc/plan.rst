@@ -435,8 +435,8 @@ worst pairing, with the launch 1,250 ps ahead of the tile's edge::
 
 ``scan_in`` comes through a lockup latch that opens 2,500 ps after its
 launching edge, with 500 ps for the latch and route. The egress and credit
-ports carry the top's 2.0 ns shift budget. ``tile_id`` is tied at the top and
-has no launch.
+ports carry the top's 2.0 ns shift budget. ``tile_id`` is tied at the top, is
+registered at the tile's pin and carries the spine inputs' budget.
 
 Skew
 ----

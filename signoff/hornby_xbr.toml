@@ -37,6 +37,10 @@ gds = "$tile_views/6_final.gds"
 report = "build/signoff/xbr_tile-$variant/report.json"
 lib = { slow = "$tile_views/xbr_tile_slow.lib", typical = "$tile_views/xbr_tile_typical.lib", fast = "$tile_views/xbr_tile_fast.lib" }
 
+# No crossing or static input is bounded by more than one core period
+[timing]
+max_delay_ns = 0.853333
+
 # The phases are defined in func only to clock the scan_en flop, at their own divided period
 [[timing.clock]]
 name = "scan_ph*"

@@ -25,25 +25,29 @@ sdc = ["constraints/xbr_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/xbr_tile_shift.sdc"]
 
+# No crossing or static input is bounded by more than one core period
+[timing]
+max_delay_ns = 0.853333
+
 # Drive and load of every port, as at the top
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
-# Spine inputs: the top's ingress launch and the spine route
+# Spine inputs after the top's ingress launch and the spine route
 [[timing.port]]
-name = ["req_*", "beat_*", "rst_n", "out_enable", "scan_in"]
+name = ["req_*", "beat_*", "rst_n", "tile_id", "out_enable", "scan_in"]
 modes = ["func"]
 input_ns = [0.0, 0.57]
 
-# Spine outputs: the spine back south, the grant OR and the top register's setup
+# Spine outputs ahead of the route south, the grant OR and the grant register's setup
 [[timing.port]]
 name = ["gnt_valid", "crd_error", "scan_out"]
 modes = ["func"]
 output_ns = [0.0, 0.55]
 
-# Outer edge: the top's pin budgets and the route from the die edge
+# Outer edge at the top's pin budgets plus the route to the die edge
 [[timing.port]]
 name = "crd_return"
 modes = ["func"]
@@ -54,9 +58,9 @@ name = "egr_*"
 modes = ["func"]
 output_ns = [0.0, 0.425]
 
-# Shift: the phase steps of 1.25 ns between the top and the tiles
+# Shift, where the top and the tiles are 1.25 ns apart in phase
 [[timing.port]]
-name = ["req_*", "beat_*", "rst_n", "out_enable", "scan_en"]
+name = ["req_*", "beat_*", "rst_n", "tile_id", "out_enable", "scan_en"]
 modes = ["shift"]
 input_ns = [0.0, 4.32]
 
@@ -84,12 +88,6 @@ input_ns = [0.0, 2.04]
 name = "egr_*"
 modes = ["shift"]
 output_ns = [0.0, 2.04]
-
-# Tile number
-[[crossing]]
-scheme = "static"
-from = ["tile_id"]
-reason = "tile_id is tied to the tile's number at the top and never changes"
 
 # Scan is stitched by the flow after placement
 [[inserted]]
