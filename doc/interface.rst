@@ -428,7 +428,9 @@ inputs             ignored until cycle r, taken from r       register port ignor
 
 Grants and beats already on their way may still appear in the cycles before
 the core reset takes effect. A requester may drop ``reg_req`` during a
-register reset. A transfer still held when the register block leaves reset is
+register reset, and ``reg_ack`` then stays low, because it is gated by
+``reg_req`` itself. A requester that drops a transfer this way must not raise
+``reg_req`` again until ``reg_rst_n`` is high. A transfer still held when the register block leaves reset is
 taken as a new transfer, so an access presented in the first cycle after
 ``reg_rst_n`` rises completes once the block is out of reset. A request
 presented in cycle r, the first cycle with ``req_ready`` high, is accepted.

@@ -39,6 +39,7 @@ module xbr_regs
   logic                   error_read;
   logic                   error_write;
   logic                   clear_done;
+  logic                   ack_q;
   logic                   core_ready_sync;
   logic                   clear_acknowledge_sync;
   logic [NUM_PORTS-1:0]   port_error_sync;
@@ -88,7 +89,7 @@ module xbr_regs
   // Decode the access
   // A request in the cycle of its acknowledge is the finished transfer, not a new one.
   assign word         = reg_addr[7:2];
-  assign start        = reg_req & ~reg_ack & ~clear_request;
+  assign start        = reg_req & ~ack_q & ~clear_request;
   assign error_word   = (word == WORD_PORT_ERROR) | (word == WORD_OUTPUT_ERROR);
   assign plain_access = start & ~error_word;
   assign error_read   = start & error_word & ~reg_write & core_ready_sync;
@@ -110,15 +111,20 @@ module xbr_regs
   // Acknowledge and return read data
   always_ff @(posedge register_clk) begin
     if (!register_rst_n) begin
-      reg_ack   <= 1'b0;
+      ack_q     <= 1'b0;
       reg_rdata <= '0;
     end else begin
-      reg_ack <= plain_access | error_read | clear_done;
+      ack_q <= plain_access | error_read | clear_done;
       if ((plain_access | error_read) & ~reg_write) begin
         reg_rdata <= read_value;
       end
     end
   end
+
+  // Withhold an acknowledge whose request has gone
+  // A register reset that arrives during a clear reaches the block two cycles late, and the requester may drop
+  // reg_req in between, so the acknowledge flop is gated by the request itself.
+  assign reg_ack = ack_q & reg_req;
 
   // Write the plain registers
   always_ff @(posedge register_clk) begin
