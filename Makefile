@@ -11,6 +11,8 @@ include tools/tools.mk
 -include tb/sim.mk
 -include flow/flow.mk
 -include flow/top.mk
+-include scripts/checks.mk
+-include scripts/scan.mk
 
 .PHONY: help ci signoff early check-floorplan
 
