@@ -23,20 +23,23 @@ module xbr_model
   localparam logic [31:0] ID_VALUE    = 32'h4858_0001;
   localparam int          SPACING     = CELL_BEATS;
   localparam int          RING        = 16;
-  localparam int          SETTLE      = 32;
-  localparam realtime     READ_WINDOW = 60.0;
+  // Core cycles after the acknowledge is sampled by which the core has taken an OUT_ENABLE write
+  localparam int          SETTLE      = 2;
+
+  // Error bits are read through synchronizers, so a bit that changed this many ns ago may read either way
+  localparam realtime     READ_WINDOW = 40.0;
 
   typedef struct packed {
-    logic             valid;
-    logic [PORT_W-1:0] port;
+    logic               valid;
+    logic [PORT_W-1:0]  port;
     logic [CLASS_W-1:0] class_id;
-    logic             definite;
+    logic               definite;
   } candidate_t;
 
   typedef struct packed {
-    logic             valid;
+    logic              valid;
     logic [PORT_W-1:0] port;
-    logic [2:0]       position;
+    logic [2:0]        position;
   } slot_t;
 
   typedef struct packed {
@@ -74,6 +77,7 @@ module xbr_model
   int                   committed      [NUM_OUTPUTS];
   int                   credits        [NUM_OUTPUTS];
   logic [NUM_OUTPUTS-1:0] credit_q;
+  logic [NUM_OUTPUTS-1:0] egr_data_known;
 
   // Enables as the core sees them
   logic [NUM_OUTPUTS-1:0] enable_core;
@@ -97,14 +101,13 @@ module xbr_model
 
   // Counters for the testbench
   longint decisions;
-  longint departures;
   longint dropped_credits;
   int     model_faults;
 
   // Report a fault of the model's own invariants
   function automatic void fault(string text);
     model_faults++;
-    $display("MODEL %0t: %s", $realtime, text);
+    $display("MODEL %0.3f ns: %s", $realtime, text);
   endfunction
 
   // Set a sticky error bit
@@ -159,21 +162,26 @@ module xbr_model
     gnt_known = '1;
     egr_valid = '0;
     egr_last  = '0;
-    clear_errors('1, '1);
+    egr_data_known = '0;
+    clear_errors('1, '1, 1'b1);
   endfunction
 
   // Clear error bits, noting the time for reads through synchronizers
-  function automatic void clear_errors(logic [NUM_PORTS-1:0] port_mask, logic [NUM_OUTPUTS-1:0] output_mask);
+  function automatic void clear_errors(logic [NUM_PORTS-1:0] port_mask, logic [NUM_OUTPUTS-1:0] output_mask, bit stamp);
     for (int p = 0; p < port_count; p++) begin
       if (port_mask[p] && (port_error[p] || port_error_unknown[p])) begin
-        port_error_changed[p] = $realtime;
+        if (stamp || port_error_unknown[p]) begin
+          port_error_changed[p] = $realtime;
+        end
         port_error[p]         = 1'b0;
         port_error_unknown[p] = 1'b0;
       end
     end
     for (int o = 0; o < output_count; o++) begin
       if (output_mask[o] && (output_error[o] || output_error_unknown[o])) begin
-        output_error_changed[o] = $realtime;
+        if (stamp || output_error_unknown[o]) begin
+          output_error_changed[o] = $realtime;
+        end
         output_error[o]         = 1'b0;
         output_error_unknown[o] = 1'b0;
       end
@@ -182,9 +190,10 @@ module xbr_model
 
   // Start state of every register
   initial begin
+    port_count      = NUM_PORTS;
+    output_count    = NUM_OUTPUTS;
     cycle           = 0;
     decisions       = 0;
-    departures      = 0;
     dropped_credits = 0;
     model_faults    = 0;
     port_error      = '0;
@@ -246,7 +255,7 @@ module xbr_model
   endfunction
 
   function automatic void register_reset_end();
-    clear_errors('1, '1);
+    clear_errors('1, '1, 1'b1);
     enable_commit();
   endfunction
 
@@ -313,7 +322,7 @@ module xbr_model
             port_error_changed[p] = $realtime;
           end
         end
-        clear_errors(data & ~port_error_set_seen, '0);
+        clear_errors(data & ~port_error_set_seen, '0, 1'b0);
       end
       6'h03: begin
         for (int o = 0; o < output_count; o++) begin
@@ -322,7 +331,7 @@ module xbr_model
             output_error_changed[o] = $realtime;
           end
         end
-        clear_errors('0, data & ~output_error_set_seen);
+        clear_errors('0, data & ~output_error_set_seen, 1'b0);
       end
       6'h04: begin
         scratch_reg = data;
@@ -391,6 +400,8 @@ module xbr_model
     next_index     = int'((cycle + 1) % 4);
 
     // Resolve decisions of the previous cycle from the grant pins
+    // An OUT_ENABLE change reaches the core through a synchronizer at a cycle that the model cannot
+    // know, so while one is open a decision is only a candidate until its grant is seen or missed.
     grant_now = '0;
     for (int o = 0; o < output_count; o++) begin
       candidate_t c;
@@ -440,7 +451,7 @@ module xbr_model
     next_gnt       = '0;
     next_known     = '1;
     next_egr_valid = '0;
-    next_egr_last  = '0;
+    next_egr_last  = egr_last;
     next_egr_data  = egr_data;
     for (int o = 0; o < output_count; o++) begin
       int     ring_now;
@@ -489,11 +500,11 @@ module xbr_model
       departs = fifo_count[o] > 0 && credits[o] > 0;
       if (departs) begin
         next_egr_valid[o]               = 1'b1;
+        egr_data_known[o]               = 1'b1;
         next_egr_last[o]                = fifo[o][fifo_head[o]][DATA_W];
         next_egr_data[DATA_W*o +: DATA_W] = fifo[o][fifo_head[o]][DATA_W-1:0];
         fifo_head[o]  = (fifo_head[o] + 1) % RING;
         fifo_count[o] = fifo_count[o] - 1;
-        departures++;
       end
 
       // FIFO write of the beat that left the column

@@ -8,7 +8,8 @@ module xbr_tb;
   localparam realtime REG_PERIOD    = 10.0;
   localparam realtime SCAN_PERIOD   = 1.25;
   localparam realtime SCAN_IN_DELAY = 2.0;
-  localparam int      READY_MAX     = 12;
+  localparam int      READY_RISE_MAX = 8;
+  localparam int      READY_FALL_MAX = 6;
   localparam int      REG_TIMEOUT   = 400;
   localparam int      MAX_ERRORS    = 20;
 
@@ -118,7 +119,9 @@ module xbr_tb;
   int      output_count = NUM_OUTPUTS;
   int      shot_count   = 16;
   int      clear_cycles = 10;
-  int      two          = 2;
+  int      reset_kinds  = 2;
+  int      release_rounds = 2;
+  int      class0_ports = 2;
 
   // Run settings
   string   test_name;
@@ -135,10 +138,8 @@ module xbr_tb;
   longint  cycle;
   bit      judging;
   int      reset_low_cycles;
-  int      ready_low_cycles;
   int      ready_high_cycles;
   longint  rst_rise_cycle;
-  longint  rst_fall_cycle;
   longint  ready_rise_cycle;
   int      ready_delay;
   realtime ready_high_time;
@@ -197,10 +198,11 @@ module xbr_tb;
   longint  egress_beats;
 
   // Register transactor state
+  int      reset_events;
+  int      reg_high_cycles;
   bit      reg_clk_on;
   bit      reg_judging;
   int      reg_reset_low_cycles;
-  bit      reg_busy;
   event    reg_sampled;
   event    reg_driven;
 
@@ -213,7 +215,7 @@ module xbr_tb;
   function automatic void fail(string text);
     errors++;
     if (errors <= MAX_ERRORS) begin
-      $display("ERROR %0t ns cycle %0d: %s", $realtime, cycle, text);
+      $display("ERROR %0.3f ns, cycle %0d: %s", $realtime, cycle, text);
     end
     if (errors == MAX_ERRORS) begin
       $display("BENCH FAIL: %0d errors, stopping", errors);
@@ -392,12 +394,11 @@ module xbr_tb;
     end
     if (req_ready) begin
       ready_high_cycles++;
-      ready_low_cycles = 0;
       ready_high_time  = $realtime;
     end else begin
-      ready_low_cycles++;
       ready_high_cycles = 0;
     end
+    // Judge outputs only once the core reset has acted, since a netlist starts from a random state
     if (!judging && reset_low_cycles >= 8 && !req_ready) begin
       judging = 1'b1;
     end
@@ -406,7 +407,7 @@ module xbr_tb;
       // req_ready follows the core reset within a few cycles
       if (req_ready && ready_high_cycles == 1) begin
         ready_rise_cycle = cycle;
-        if (!rst_n || cycle - rst_rise_cycle < 2 || cycle - rst_rise_cycle > READY_MAX) begin
+        if (!rst_n || cycle - rst_rise_cycle < 2 || cycle - rst_rise_cycle > READY_RISE_MAX) begin
           fail($sformatf("req_ready rose %0d cycles after rst_n", cycle - rst_rise_cycle));
         end
         if (ready_delay < 0) begin
@@ -416,10 +417,10 @@ module xbr_tb;
           fail($sformatf("req_ready rose after %0d cycles, before after %0d", cycle - rst_rise_cycle, ready_delay));
         end
       end
-      if (req_ready && reset_low_cycles > READY_MAX) begin
+      if (req_ready && reset_low_cycles > READY_FALL_MAX) begin
         fail("req_ready high in a long core reset");
       end
-      if (!req_ready && rst_n && cycle - rst_rise_cycle > READY_MAX) begin
+      if (!req_ready && rst_n && cycle - rst_rise_cycle > READY_RISE_MAX) begin
         fail("req_ready low long after rst_n rose");
       end
 
@@ -430,15 +431,15 @@ module xbr_tb;
         end
       end
 
-      // Egress beats
+      // Egress beats, with data and last held between beats
       for (int o = 0; o < output_count; o++) begin
         if (egr_valid[o] !== expect_egr_valid[o]) begin
           fail($sformatf("egr_valid[%0d] is %b, expected %b", o, egr_valid[o], expect_egr_valid[o]));
-        end else if (egr_valid[o]) begin
+        end else begin
           if (egr_last[o] !== expect_egr_last[o]) begin
             fail($sformatf("egr_last[%0d] is %b, expected %b", o, egr_last[o], expect_egr_last[o]));
           end
-          if (egr_data[DATA_W*o +: DATA_W] !== expect_egr_data[DATA_W*o +: DATA_W]) begin
+          if (model.egr_data_known[o] && egr_data[DATA_W*o +: DATA_W] !== expect_egr_data[DATA_W*o +: DATA_W]) begin
             fail($sformatf("egr_data[%0d] is %h, expected %h", o, egr_data[DATA_W*o +: DATA_W],
                            expect_egr_data[DATA_W*o +: DATA_W]));
           end
@@ -461,8 +462,8 @@ module xbr_tb;
 
     // Grants reach the ports
     for (int p = 0; p < port_count; p++) begin
-      if (gnt_valid[p] && req_ready) begin
-        if (!port_waiting[p] && judging) begin
+      if (gnt_valid[p] && req_ready && judging) begin
+        if (!port_waiting[p]) begin
           fail($sformatf("grant to port %0d with no request", p));
         end
         port_waiting[p]    = 1'b0;
@@ -582,8 +583,10 @@ module xbr_tb;
   function automatic void sample_registers();
     if (!reg_rst_n) begin
       reg_reset_low_cycles++;
+      reg_high_cycles = 0;
     end else begin
       reg_reset_low_cycles = 0;
+      reg_high_cycles++;
     end
     if (!reg_judging && reg_reset_low_cycles >= 4) begin
       reg_judging = 1'b1;
@@ -592,7 +595,7 @@ module xbr_tb;
       if (reg_ack === 1'b1 && !reg_req) begin
         fail("reg_ack high while reg_req is low");
       end
-      if (reg_ack === 1'b1 && reg_reset_low_cycles > 4) begin
+      if (reg_ack === 1'b1 && reg_reset_low_cycles > 3) begin
         fail("reg_ack high in a register reset");
       end
       if (reg_ack !== 1'b0 && reg_ack !== 1'b1) begin
@@ -626,15 +629,16 @@ module xbr_tb;
     repeat (count) @(core_sampled);
   endtask
 
-  // One register transfer; reports whether it completed
+  // One register transfer, reporting whether it completed
   task automatic reg_transfer(bit write, logic [7:0] address, logic [31:0] data, output logic [31:0] rdata,
                               output bit done);
     int waited;
     bit aborted;
+    int resets_before;
+    bit quiet_start;
     done    = 1'b0;
     aborted = 1'b0;
     rdata   = '0;
-    reg_busy = 1'b1;
     @(reg_driven);
     reg_req   = 1'b1;
     reg_write = write;
@@ -644,6 +648,8 @@ module xbr_tb;
       model.write_begin(address, data);
     end
     waited = 0;
+    resets_before = reset_events;
+    quiet_start   = ready_high_cycles > 40 && reg_high_cycles > 5 && rst_n;
     forever begin
       @(reg_sampled);
       if (reg_ack === 1'b1) begin
@@ -651,8 +657,7 @@ module xbr_tb;
         done  = 1'b1;
         break;
       end
-      // Hold the request until the block's own reset has surely acted, since it may still answer before that
-      if (reg_reset_low_cycles > 3) begin
+      if (!reg_rst_n) begin
         aborted = 1'b1;
         break;
       end
@@ -664,14 +669,28 @@ module xbr_tb;
     end
     if (done) begin
       check_transfer(write, address, data, rdata);
+      check_ack_cycle(write, address, waited, quiet_start && reset_events == resets_before && ready_high_cycles > 40);
     end
     @(reg_driven);
     reg_req   = 1'b0;
     reg_write = 1'b0;
     reg_addr  = $urandom();
     reg_wdata = $urandom();
-    reg_busy  = 1'b0;
   endtask
+
+  // Acknowledge cycle of a transfer that no reset disturbed
+  function automatic void check_ack_cycle(bit write, logic [7:0] address, int waited, bit quiet);
+    if (!quiet) begin
+      return;
+    end
+    if (model.is_error_register(address) && write) begin
+      if (waited < 4 || waited > 8) begin
+        fail($sformatf("clear of %h acknowledged %0d cycles after it started", address, waited));
+      end
+    end else if (waited != 1) begin
+      fail($sformatf("transfer to %h acknowledged %0d cycles after it started", address, waited));
+    end
+  endfunction
 
   // Judge an acknowledged transfer against the model
   function automatic void check_transfer(bit write, logic [7:0] address, logic [31:0] data, logic [31:0] rdata);
@@ -725,7 +744,7 @@ module xbr_tb;
     @(core_sampled);
     #(clk_period * 0.3);
     rst_n = 1'b0;
-    rst_fall_cycle = cycle;
+    reset_events++;
     #(low);
     @(core_sampled);
     #(clk_period * 0.3);
@@ -753,6 +772,7 @@ module xbr_tb;
       begin
         model.register_reset_begin();
         reg_rst_n = 1'b0;
+        reset_events++;
         #(low);
         reg_rst_n = 1'b1;
         #(4 * REG_PERIOD);
@@ -765,6 +785,7 @@ module xbr_tb;
   task automatic register_reset(realtime low);
     model.register_reset_begin();
     reg_rst_n = 1'b0;
+    reset_events++;
     #(low);
     reg_rst_n = 1'b1;
     #(4 * REG_PERIOD);
@@ -825,7 +846,7 @@ module xbr_tb;
     #(3.0);
     reset_both(reset_length);
     scoreboard_on = 1'b1;
-    $display("core out of reset at %0t ns", $realtime);
+    $display("core out of reset at %0.3f ns", $realtime);
   endtask
 
   // Sustained permutation traffic at full rate
@@ -902,7 +923,7 @@ module xbr_tb;
     port_class_random[15] = 1'b0;
     port_class[15] = 3;
     port_rate[15] = 100;
-    for (int k = 0; k < two; k++) begin
+    for (int k = 0; k < class0_ports; k++) begin
       int p;
       p = k == 0 ? 10 : 20;
       port_mode[p]         = MODE_FIXED;
@@ -1111,6 +1132,16 @@ module xbr_tb;
     drain();
     check_idle();
     reg_read(8'h04, rdata);
+
+    $display("enable: traffic to every output while all are disabled");
+    reg_write_word(8'h04, 32'h0);
+    cycles(8);
+    traffic_on = 1'b1;
+    cycles(150);
+    reg_write_word(8'h04, 32'hFFFF_FFFF);
+    cycles(200);
+    drain();
+    check_idle();
   endtask
 
   // Requests, beats and credits around the rise of req_ready
@@ -1123,7 +1154,7 @@ module xbr_tb;
     start_up();
     set_all_ports(MODE_OFF, 0);
 
-    for (int round = 0; round < two; round++) begin
+    for (int round = 0; round < release_rounds; round++) begin
       $display("ready: core reset %0d, one request, beat and credit a cycle around the release", round);
       fork
         core_reset(reset_length);
@@ -1283,7 +1314,7 @@ module xbr_tb;
     check_idle();
 
     // Reset in each reg_clk cycle of a clear that crosses into the core
-    for (int which = 0; which < two; which++) begin
+    for (int which = 0; which < reset_kinds; which++) begin
       for (int k = 0; k < clear_cycles; k++) begin
         $display("resets: %s reset %0d reg_clk cycles into a PORT_ERROR clear", which == 0 ? "register" : "core", k);
         port_stray[1] = 1'b1;
@@ -1387,7 +1418,7 @@ module xbr_tb;
     end
     #(limit);
     if (!finished) begin
-      $display("BENCH FAIL: watchdog at %0t ns in test %s", $realtime, test_name);
+      $display("BENCH FAIL: watchdog at %0.3f ns in test %s", $realtime, test_name);
       $fatal(1, "watchdog");
     end
   end
@@ -1397,6 +1428,13 @@ module xbr_tb;
     realtime period;
 
     // Defaults before anything runs
+    port_count = NUM_PORTS;
+    output_count = NUM_OUTPUTS;
+    shot_count = 16;
+    clear_cycles = 10;
+    reset_kinds = 2;
+    release_rounds = 2;
+    class0_ports = 2;
     clk_on = 1'b0;
     reg_clk_on = 1'b0;
     scan_clk_on = 1'b0;
@@ -1405,14 +1443,14 @@ module xbr_tb;
     cycle = 0;
     judging = 1'b0;
     reg_judging = 1'b0;
+    reset_events = 0;
+    reg_high_cycles = 0;
     reset_low_cycles = 0;
     reg_reset_low_cycles = 0;
-    ready_low_cycles = 0;
     ready_high_cycles = 0;
     ready_delay = -1;
     ready_high_time = 0.0;
     rst_rise_cycle = 0;
-    rst_fall_cycle = 0;
     ready_rise_cycle = 0;
     ready_sampled = 1'b0;
     gnt_sampled = '0;
@@ -1425,7 +1463,6 @@ module xbr_tb;
     grant_latency_max = 0;
     beat_latency_max = 0;
     rounds_made = 0;
-    reg_busy = 1'b0;
     scan_edges = 0;
     scan_ph0_time = 0.0;
     rst_n = 1'b0;
