@@ -21,15 +21,17 @@ TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* SDFL*
 TILE_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_WORK) FLOW_VARIANT=$(TILE_VARIANT) \
   OPENROAD_EXE=$(PLACE_ROUTE_EXE) NUM_CORES=$(FLOW_CORES) \
-  SYNTH_NETLIST_FILES=$(TILE_NETLIST) SDC_FILE=$(TILE_SDC) DONT_USE_CELLS='$(TILE_DONT_USE)' \
+  SYNTH_NETLIST_FILES=$(TILE_NETLIST) SDC_FILE=$(TILE_SDC) TILE_FLOW_SDC=$(TILE_SDC) DONT_USE_CELLS='$(TILE_DONT_USE)' \
   -o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc
 
 TILE_STEPS := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 2_floorplan \
-  3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp 3_place
+  3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp 3_place \
+  4_1_cts 4_cts 5_1_grt 5_2_route 5_3_fillcell 5_route 6_1_fill 6_final
 TILE_DEFS ?= 2_1_floorplan 2_floorplan 3_3_place_gp 3_place
 
-.PHONY: flow-tile-floorplan flow-tile-place flow-tile-restart flow-tile-defs flow-tile-report \
-  flow-tile-check flow-tile-check-bad flow-tile-abstract flow-tile-clean
+.PHONY: flow-tile-floorplan flow-tile-place flow-tile-cts flow-tile-grt flow-tile-route flow-tile-final \
+  flow-tile-restart flow-tile-defs flow-tile-report flow-tile-check flow-tile-check-bad flow-tile-abstract \
+  flow-tile-image flow-tile-clean
 
 # Copy netlist and constraints, and drop every stage built from older ones
 # The stock flow takes both files as given under -o, so it would not rebuild the stages by itself.
@@ -51,31 +53,50 @@ flow-tile-floorplan: $(TILE_RESULTS)/1_2_yosys.v $(TILE_RESULTS)/1_2_yosys.sdc
 
 flow-tile-place: $(TILE_RESULTS)/1_2_yosys.v $(TILE_RESULTS)/1_2_yosys.sdc
 	$(TILE_MAKE) place
-	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk flow-tile-defs flow-tile-report
+	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk flow-tile-defs $(TILE_REPORTS)/tile_place.rpt
 
-# Run again from one step, for example TILE_FROM=3_3_place_gp after a change to the stitching
+flow-tile-cts: flow-tile-place
+	$(TILE_MAKE) cts
+	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk TILE_DEFS=4_cts flow-tile-defs
+
+flow-tile-grt: flow-tile-cts
+	$(TILE_MAKE) grt
+	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk TILE_DEFS=5_1_grt flow-tile-defs
+
+flow-tile-route: flow-tile-grt
+	$(TILE_MAKE) route
+	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk TILE_DEFS="5_2_route 5_route" flow-tile-defs
+
+# Write 6_final.odb, .def, .v, .spef and .gds
+flow-tile-final: flow-tile-route
+	$(TILE_MAKE) finish
+	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk TILE_CHECKED=6_final flow-tile-check
+
+# Run again from one step up to a goal, for example TILE_FROM=4_1_cts TILE_GOAL=grt after a change to the tree
 TILE_FROM ?= 2_1_floorplan
+TILE_GOAL ?= place
 
 flow-tile-restart:
-	@echo "flow: tile from $(TILE_FROM)"
+	@echo "flow: tile from $(TILE_FROM) to $(TILE_GOAL)"
 	@found=0; \
 	  for step in $(TILE_STEPS); do \
 	    if [ $$step = $(TILE_FROM) ]; then found=1; fi; \
 	    if [ $$found = 1 ]; then rm -f $(TILE_RESULTS)/$$step.odb $(TILE_RESULTS)/$$step.sdc; fi; \
 	  done; \
 	  if [ $$found = 0 ]; then echo "flow: no step $(TILE_FROM)"; exit 1; fi
-	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk flow-tile-place
+	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk flow-tile-$(TILE_GOAL)
 
-# Write a DEF beside each kept stage
+# Write a DEF beside each kept stage that is newer than its DEF
 flow-tile-defs:
 	@for stage in $(TILE_DEFS); do \
+	  if [ $(TILE_RESULTS)/$$stage.def -nt $(TILE_RESULTS)/$$stage.odb ]; then continue; fi; \
 	  echo "flow: DEF of $$stage"; \
 	  STAGE_ODB=$(TILE_RESULTS)/$$stage.odb STAGE_DEF=$(TILE_RESULTS)/$$stage.def \
 	    $(PLACE_ROUTE_EXE) -exit -no_init -threads $(FLOW_CORES) $(FLOW_ROOT)/flow/scripts/write_stage_def.tcl \
 	    > $(TILE_RESULTS)/$$stage.def.log 2>&1 || { cat $(TILE_RESULTS)/$$stage.def.log; exit 1; }; \
 	done
 
-flow-tile-report:
+flow-tile-report $(TILE_REPORTS)/tile_place.rpt: $(TILE_RESULTS)/3_place.odb
 	$(TILE_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/tile_report.tcl RUN_LOG_NAME_STEM=tile_report
 
 # Hold the placed tile to the floorplan and scan targets
@@ -105,14 +126,24 @@ flow-tile-check-bad:
 	@echo "flow: the check failed the broken layout as it should"
 
 # Write the abstract, one corner a session so that each view keeps its own delays
-TILE_ABSTRACT_SOURCE ?= 3_place
+TILE_ABSTRACT_SOURCE ?= 6_final
 
 flow-tile-abstract:
-	@for corner in slow fast; do \
+	@for corner in slow typical fast; do \
 	  echo "flow: tile abstract at the $$corner corner"; \
 	  $(TILE_MAKE) CORNERS=$$corner ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) run \
 	    RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/tile_abstract.tcl RUN_LOG_NAME_STEM=tile_abstract_$$corner || exit 1; \
 	done
+
+# Draw the routed tile
+TILE_VIEWER ?= openroad
+TILE_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+TILE_IMAGE_LEFS = $(TILE_LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(TILE_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+flow-tile-image: $(TILE_RESULTS)/6_final.def
+	@echo "flow: picture of the routed tile"
+	IMAGE_DEF=$< IMAGE_FILE=$(TILE_WORK)/xbr_tile_routed.png IMAGE_LEFS="$(TILE_IMAGE_LEFS)" QT_QPA_PLATFORM=offscreen \
+	  $(TILE_VIEWER) -exit -no_splash -gui $(FLOW_ROOT)/flow/scripts/tile_image.tcl
 
 flow-tile-clean:
 	rm -rf $(TILE_WORK)/results $(TILE_WORK)/logs $(TILE_WORK)/reports $(TILE_WORK)/objects

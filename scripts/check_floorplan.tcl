@@ -131,6 +131,41 @@ foreach inst [$block getInsts] {
   }
 }
 result [expr {![llength $intruders]}] keepout_cells "[llength $intruders] cells in the keep-out [lrange $intruders 0 4]"
+# Count the segments, vias and patches of a routed wire that touch the keep-out
+proc wire_in_keepout {wire} {
+  global keepout_x1 keepout_y1 keepout_x2 keepout_y2
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set count 0
+  set last ""
+  while {[set opcode [$decoder next]] != 12} {
+    set box ""
+    if {$opcode <= 3} {
+      set last [$decoder getPoint]
+    } elseif {$opcode <= 5} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$last ne ""} {
+        set box [list [expr {min([lindex $last 0], [lindex $point 0])}] [expr {min([lindex $last 1], [lindex $point 1])}] \
+          [expr {max([lindex $last 0], [lindex $point 0])}] [expr {max([lindex $last 1], [lindex $point 1])}]]
+      }
+      set last $point
+    } elseif {$opcode <= 7} {
+      set point [lrange [$decoder getPoint] 0 1]
+      set box [concat $point $point]
+    } elseif {$opcode == 8 && $last ne ""} {
+      lassign [$decoder getRect] dx1 dy1 dx2 dy2
+      lassign $last x y
+      set box [list [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
+    }
+    if {$box ne ""} {
+      lassign $box x1 y1 x2 y2
+      if {$x2 > $keepout_x1 && $x1 < $keepout_x2 && $y2 > $keepout_y1 && $y1 < $keepout_y2} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
 set metal 0
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
@@ -141,12 +176,8 @@ foreach net [$block getNets] {
     }
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[in_keepout $shape]} {
-        incr metal
-      }
-    }
+  if {$wire ne "NULL" && [in_keepout [$wire getBBox]]} {
+    incr metal [wire_in_keepout $wire]
   }
 }
 foreach bterm [$block getBTerms] {

@@ -6,6 +6,12 @@ import re
 import sys
 
 MAX_CHANNEL_UM = 10.0
+SPINE_RANGE_UM = (50.0, 75.0)
+SCAN_CHAINS = 8
+TILE_CHAIN_ORDER = [0, 6, 1, 7, 2, 4, 3, 5]
+TILE_PHASES = {0: "scan_ph0", 6: "scan_ph0", 1: "scan_ph1", 7: "scan_ph1",
+               2: "scan_ph2", 4: "scan_ph2", 3: "scan_ph3", 5: "scan_ph3"}
+NON_SCAN = ("u_test_clock.count", "u_test_clock.scan_en_q")
 SIGNAL_TOP_LAYER = 7
 SUPPLY_LAYERS = {"M8", "M9"}
 EDGE_TOLERANCE_UM = 1.0
@@ -144,8 +150,8 @@ def check_tiles(die, tiles, width, height):
                 fail(f"{column} channel between tiles {first + row} and {first + row + 1} is {gap:.3f} um, over {MAX_CHANNEL_UM}")
     spine = numbered[TILE_ROWS][0] - (numbered[0][0] + width)
     print(f"check: spine is {spine:.3f} um wide")
-    if spine <= 0:
-        fail(f"the columns overlap by {-spine:.3f} um")
+    if not SPINE_RANGE_UM[0] <= spine <= SPINE_RANGE_UM[1]:
+        fail(f"the spine is {spine:.3f} um wide, outside {SPINE_RANGE_UM[0]} to {SPINE_RANGE_UM[1]} um")
     return numbered
 
 
@@ -225,12 +231,56 @@ def check_layers(config_path, special_layers, signal_layers):
         fail("the supply grid does not reach M8 and M9")
 
 
+def check_chains(path):
+    chains = {}
+    current = None
+    for line in open(path):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "chain":
+            current = {"name": words[1], "segments": [], "lockups": [], "cells": []}
+            chains[int(words[1])] = current
+        elif current is None:
+            fail(f"chain file line before any chain: {line.strip()}")
+        elif words[0] == "segment":
+            current["segments"].append((words[1], int(words[2]), words[4]))
+        elif words[0] == "lockup":
+            current["lockups"].append((words[1], words[2]))
+        elif words[0] in ("flop", "latch"):
+            current["cells"].append(words[1].replace("\\", ""))
+    if sorted(chains) != list(range(SCAN_CHAINS)):
+        fail(f"chains found {sorted(chains)}, expected 0 to {SCAN_CHAINS - 1}")
+        return
+    top_lengths = []
+    for number, chain in sorted(chains.items()):
+        top = [segment for segment in chain["segments"] if segment[0].startswith("top.")]
+        tiles = [segment for segment in chain["segments"] if not segment[0].startswith("top.")]
+        top_lengths.append(sum(segment[1] for segment in top))
+        order = [int(re.search(r"u_tile(\d+)", segment[0]).group(1)) for segment in tiles]
+        if order != TILE_CHAIN_ORDER:
+            fail(f"chain {number} visits tiles {order}, expected {TILE_CHAIN_ORDER}")
+        for segment in tiles:
+            tile = int(re.search(r"u_tile(\d+)", segment[0]).group(1))
+            if segment[2] != TILE_PHASES[tile]:
+                fail(f"chain {number} runs tile {tile} on {segment[2]}, expected {TILE_PHASES[tile]}")
+        if len(chain["lockups"]) != len(tiles) + 1:
+            fail(f"chain {number} has {len(chain['lockups'])} lockups between levels, expected {len(tiles) + 1}")
+        for cell in chain["cells"]:
+            if cell.startswith(NON_SCAN):
+                fail(f"chain {number} holds the non-scan flop {cell}")
+    print(f"check: {len(chains)} chains, top segments of {min(top_lengths)} to {max(top_lengths)} flops")
+    if max(top_lengths) - min(top_lengths) > 1:
+        fail(f"the top's chains differ by {max(top_lengths) - min(top_lengths)} flops")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--config")
     parser.add_argument("--master", default="xbr_tile")
+    parser.add_argument("--chains")
     args = parser.parse_args()
 
     width, height = read_tile_size(args.lef, args.master)
@@ -240,6 +290,8 @@ def main():
     numbered = check_tiles(die, tiles, width, height)
     check_pins(die, pins, numbered, height)
     check_layers(args.config, special_layers, signal_layers)
+    if args.chains:
+        check_chains(args.chains)
 
     if failures:
         print(f"check: top floorplan FAIL ({len(failures)} faults)")

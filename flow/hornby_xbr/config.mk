@@ -24,9 +24,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/xbr_tile_fast.lib
 
 # Floorplan
 # The die is derived from the tile outline in the floorplan hook. The spine is sized from its vertical tracks
-# and is the top's own region, so it is no channel between tiles.
-export TOP_SPINE_WIDTH   = 59.94
-export TOP_SOUTH_STRIP   = 43.20
+# and is the top's own region, so it is no channel between tiles. M5 and M7 give about 24.5 routable tracks
+# per um after straps and the router's reduction, so 1,344 broadcast trunks need 75 um at 73% use.
+export TOP_SPINE_WIDTH   = 74.898
+export TOP_SOUTH_STRIP   = 48.60
+export TOP_MOUTH_DEPTH   = 5.40
+export TOP_SLICE_HEIGHT  = 30.00
 export TOP_TILE_GAP      = 4.32
 export TOP_OUTER_MARGIN  = 3.24
 export TOP_NORTH_MARGIN  = 2.16
@@ -34,7 +37,6 @@ export TOP_CORE_MARGIN   = 1.08
 export TOP_TILE_ROWS     = 4
 export PRE_FLOORPLAN_TCL  = $(TOP_SCRIPTS)/top_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(TOP_SCRIPTS)/top_tiles.tcl
-export TOP_SOUTH_PIN_SPAN = 130.0
 export IO_CONSTRAINTS     = $(TOP_SCRIPTS)/top_pins.tcl
 export MACRO_PLACE_HALO   = 1.08 1.08
 export MACRO_ROWS_HALO_X  = 1.08
@@ -52,10 +54,31 @@ export POST_PDN_TCL   = $(TOP_SCRIPTS)/top_bumps.tcl
 export TOP_SOURCES_FILE ?= $(RESULTS_DIR)/power_sources.toml
 
 # Placement
+# Timing-driven placement buffered the spine while the cells were still spreading, which left chains of
+# small buffers and several trunks for one bit. The spine is buffered once the cells stand. The ports are
+# buffered in the placement hook, so that each port's buffers join its slice of the strip.
 export PLACE_DENSITY          = 0.45
-export GPL_TIMING_DRIVEN      = 1
+export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL   = $(TOP_SCRIPTS)/top_place.tcl
+export DONT_BUFFER_PORTS      = 1
+export LAYER_PARASITICS_FILE  = $(TOP_SCRIPTS)/top_rc.tcl
+export TOP_SPINE_LAYERS       = M4-M7
+
+# Spine repeaters
+# Each broadcast bit gets a trunk repeater at the foot of every tile row and a stub repeater level with the
+# row's pins, and each grant one repeater a row on its way south. They are built before the resizer's repair.
+export PRE_RESIZE_TCL         = $(TOP_SCRIPTS)/top_repeaters.tcl
+export TOP_REPEATER_CELL      = BUFx12f_ASAP7_75t_L
+export TOP_STUB_CELL          = BUFx8_ASAP7_75t_L
+export TOP_REPEATER_BAND_ROWS = 24
+
+# Scan
+# The top's flops are swapped and stitched once global placement has placed them.
+export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/top_scan.tcl
+export SCAN_CHAINS           = 8
+export SCAN_LOCKUP_CELL      = DLLx1_ASAP7_75t_R
+export SCAN_CHAIN_FILE       = $(RESULTS_DIR)/hornby_xbr_chains.txt
 
 # Routing layers
 # Signals stay on M2 to M7, and M8 and M9 carry supply only.

@@ -5,12 +5,16 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set chain_count $::env(SCAN_CHAINS)
 
-# Return the net and the terminal of a chain end, a port or an instance pin
+# Find the terminal of a chain end, a port or an instance pin
 proc chain_end {name} {
   set block [ord::get_db_block]
   if {[string first / $name] >= 0} {
     set slash [string last / $name]
-    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    set inst_name [string range $name 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
     if {$inst eq "NULL"} {
       utl::error FLW 920 "No instance for the chain end $name"
     }
@@ -238,6 +242,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {$old_net ne "NULL"} {
     $to_term disconnect
     sweep_net $old_net
+  }
+
+  # Drive an output port through a buffer of its own
+  # Sweeping the tie cell above also removed the port buffer that the floorplan had put there.
+  if {[$to_term getTypeName] eq "dbBTerm"} {
+    lassign $::env(SCAN_PORT_BUFFER) buffer_cell buffer_input buffer_output
+    set buffer [odb::dbInst_create $block [$db findMaster $buffer_cell] "scan_out_buffer$chain"]
+    [$buffer findITerm $buffer_input] connect $net
+    set net [odb::dbNet_create $block "scan_chain${chain}_out"]
+    [$buffer findITerm $buffer_output] connect $net
+    $buffer setLocation {*}[$last_inst getLocation]
+    $buffer setPlacementStatus PLACED
   }
   $to_term connect $net
 

@@ -3,16 +3,34 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Find the scan enable net
-set enable_port [$block findBTerm $::env(SCAN_ENABLE)]
-if {$enable_port eq "NULL"} {
-  utl::error FLW 910 "No port $::env(SCAN_ENABLE) for the scan enable"
+# Find the scan enable net, given as a port, a net or an instance pin
+set enable_name $::env(SCAN_ENABLE)
+set enable_port [$block findBTerm $enable_name]
+set enable_net [$block findNet $enable_name]
+if {$enable_port ne "NULL"} {
+  set enable_net [$enable_port getNet]
+  if {$enable_net eq "NULL"} {
+    set enable_net [odb::dbNet_create $block $enable_name]
+    $enable_port connect $enable_net
+  }
+} elseif {$enable_net eq "NULL" && [string first / $enable_name] >= 0} {
+  set slash [string last / $enable_name]
+  set inst_name [string range $enable_name 0 [expr {$slash - 1}]]
+  set enable_inst [$block findInst $inst_name]
+  if {$enable_inst eq "NULL"} {
+    set enable_inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if {$enable_inst ne "NULL"} {
+    set enable_term [$enable_inst findITerm [string range $enable_name [expr {$slash + 1}] end]]
+    if {$enable_term ne "NULL"} {
+      set enable_net [$enable_term getNet]
+    }
+  }
 }
-set enable_net [$enable_port getNet]
 if {$enable_net eq "NULL"} {
-  set enable_net [odb::dbNet_create $block $::env(SCAN_ENABLE)]
-  $enable_port connect $enable_net
+  utl::error FLW 910 "No port, net or connected pin $enable_name for the scan enable"
 }
+puts "Scan: enable on net [$enable_net getName]"
 
 # Check an instance name against the exclusions
 proc scan_excluded {name} {

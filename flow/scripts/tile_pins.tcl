@@ -105,8 +105,10 @@ for {set chain [expr {$::env(SCAN_CHAINS) - 1}]} {$chain >= 0} {incr chain -1} {
 }
 
 # Place the spine edge on M4 and M6 below the keep-out
-set spine_slots [concat [edge_slots M4 [expr {$core_y1 + 0.2}] [expr {$keepout_y1 - 0.5}]] \
-  [edge_slots M6 [expr {$core_y1 + 0.2}] [expr {$keepout_y1 - 0.5}]]]
+# The lowest pins keep clear of the south corner, where the top's spine wires turn in beside the tile.
+set spine_y1 [expr {max($core_y1 + 0.2, $::env(TILE_SPINE_CLEARANCE))}]
+set spine_slots [concat [edge_slots M4 $spine_y1 [expr {$keepout_y1 - 0.5}]] \
+  [edge_slots M6 $spine_y1 [expr {$keepout_y1 - 0.5}]]]
 place_edge $spine_pins $spine_slots $die_width
 
 # Order the outer edge by output, south to north

@@ -6,7 +6,6 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_width [expr {double([$die xMax]) / $dbu}]
 set core_x1 [expr {double([$core xMin]) / $dbu}]
-set core_x2 [expr {double([$core xMax]) / $dbu}]
 
 # Return the bits of a bus, lowest first
 proc bus_bits {name first count} {
@@ -48,7 +47,7 @@ foreach inst [$block getInsts] {
 puts "Top: $outer_count egress and credit pins beside their tiles"
 
 # Order the south edge from west to east
-# Each port keeps its request, beat and grant bits together, and the register port and test pins take the ends.
+# Each port keeps its request, beat and grant bits together, so its registers can sit in one slice of the strip.
 proc port_pins {port} {
   set pins [list "req_valid\[$port\]"]
   lappend pins {*}[bus_bits req_dest [expr {5 * $port}] 5] {*}[bus_bits req_class [expr {2 * $port}] 2]
@@ -56,30 +55,35 @@ proc port_pins {port} {
   lappend pins {*}[bus_bits beat_data [expr {32 * $port}] 32]
   return $pins
 }
-set south_pins [list reg_clk reg_rst_n reg_req reg_write reg_ack]
-lappend south_pins {*}[bus_bits reg_addr 0 8] {*}[bus_bits reg_wdata 0 32] {*}[bus_bits reg_rdata 0 32]
+set port_pins {}
 for {set port 0} {$port < 16} {incr port} {
-  lappend south_pins {*}[port_pins $port]
+  lappend port_pins {*}[port_pins $port]
 }
-lappend south_pins clk rst_n req_ready
+lappend port_pins clk rst_n req_ready
 for {set port 16} {$port < 32} {incr port} {
-  lappend south_pins {*}[port_pins $port]
+  lappend port_pins {*}[port_pins $port]
 }
-lappend south_pins scan_clk scan_mode scan_en {*}[bus_bits scan_in 0 8] {*}[bus_bits scan_out 0 8]
+set register_pins [list reg_clk reg_rst_n reg_req reg_write reg_ack]
+lappend register_pins {*}[bus_bits reg_addr 0 8] {*}[bus_bits reg_wdata 0 32] {*}[bus_bits reg_rdata 0 32]
+set scan_pins [list scan_clk scan_mode scan_en {*}[bus_bits scan_in 0 8] {*}[bus_bits scan_out 0 8]]
 
-# Spread the south pins over M3 and M5 in turn, centred on the spine
-# Keeping the span narrow lets the ingress registers sit near the spine's mouth, where every broadcast bit turns north.
-set x1 [expr {max($core_x1 + 2.0, ($die_width - $::env(TOP_SOUTH_PIN_SPAN)) / 2)}]
-set x2 [expr {min($core_x2 - 2.0, ($die_width + $::env(TOP_SOUTH_PIN_SPAN)) / 2)}]
-set step [expr {($x2 - $x1) / [llength $south_pins]}]
+# Spread the port pins over the spine's width, M3 and M5 in turn
+# Every broadcast bit then runs straight north into the spine, and the register port and test pins sit
+# on either side of it at the same step.
+set spine_x1 [expr {($die_width - $::env(TOP_SPINE_WIDTH)) / 2}]
+set step [expr {$::env(TOP_SPINE_WIDTH) / [llength $port_pins]}]
+set x1 [expr {$spine_x1 - [llength $register_pins] * $step}]
+if {$x1 < $core_x1 + 2.0} {
+  utl::error FLW 822 "The south pins do not fit beside the spine"
+}
 set index 0
-foreach pin $south_pins {
+foreach pin [concat $register_pins $port_pins $scan_pins] {
   set layer [expr {$index % 2 ? "M3" : "M5"}]
   place_pin -pin_name $pin -layer $layer -location [list [expr {$x1 + ($index + 0.5) * $step}] 0.0] \
     -force_to_die_boundary
   incr index
 }
-puts [format "Top: %d south pins, %.3f um apart" [llength $south_pins] $step]
+puts [format "Top: %d south pins, %.3f um apart, ports from x %.3f" $index $step $spine_x1]
 
 # Check that no port was left out
 set unplaced {}

@@ -1,16 +1,32 @@
 # Global route of the placed top and spine usage
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+load_design 3_6_top_repair.odb 3_6_top_repair.sdc
 source $::env(FASTROUTE_TCL)
+source [file join [file dirname [info script]] top_spine_nets.tcl]
 
 # Route with the real pins and straps
-set congestion $::env(REPORTS_DIR)/3_6_top_spine_congestion.rpt
+# The router writes the congestion report only where tracks overflow, so an old one is removed first.
+set congestion $::env(REPORTS_DIR)/3_7_top_spine_congestion.rpt
+file delete -force $congestion
 global_route -allow_congestion -verbose -congestion_report_file $congestion
-set guides $::env(RESULTS_DIR)/3_6_top_spine.guide
+
+# Repair setup on the routed wires where a path misses, and route the changes again
+# The repair is skipped on a design that meets, because it would also buffer long nets against crosstalk,
+# which no limit asks for (3,658 buffers on a top whose paths all met).
+set_dont_use $::env(DONT_USE_CELLS)
+global_route -start_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max
+if {[worst_slack -max] < 0} {
+  repair_timing_helper -setup -few_cells
+  detailed_placement
+}
+global_route -end_incremental
+set guides $::env(RESULTS_DIR)/3_7_top_spine.guide
 write_guides $guides
-orfs_write_db $::env(RESULTS_DIR)/3_6_top_spine.odb
-write_def $::env(RESULTS_DIR)/3_6_top_spine.def
+orfs_write_db $::env(RESULTS_DIR)/3_7_top_spine.odb
+write_def $::env(RESULTS_DIR)/3_7_top_spine.def
 
 # Bound the spine by the inner edges of the two columns
 set block [ord::get_db_block]
@@ -33,6 +49,8 @@ foreach inst [$block getInsts] {
   }
 }
 set rows [lsort -integer -index 0 $rows]
+set core [$block getCoreArea]
+set rows [linsert $rows 0 [list [$core yMin] [lindex $rows 0 0]]]
 set spine_width [expr {double($spine_x2 - $spine_x1) / $dbu}]
 puts [format "Top: spine %.3f um wide, from x %.3f to %.3f" $spine_width \
   [expr {double($spine_x1) / $dbu}] [expr {double($spine_x2) / $dbu}]]
@@ -72,7 +90,7 @@ while {[gets $file line] >= 0} {
 }
 close $file
 
-puts "Top: spine usage by layer and tile row, south to north (wires, tracks, per cent)"
+puts "Top: spine usage by layer, strip below the spine then tile rows south to north (wires, tracks, per cent)"
 foreach layer $layers {
   set tech_layer [$tech findLayer $layer]
   set pitch [$tech_layer getPitch]
@@ -91,6 +109,36 @@ foreach layer $layers {
   }
   puts $line
 }
+
+# Sum the overflow that the router reports inside the spine and below it
+set spine_overflow 0
+set strip_overflow 0
+set other_overflow 0
+if {[file exists $congestion]} {
+  set file [open $congestion r]
+} else {
+  puts "Top: the router wrote no congestion report, so no gcell edge overflows"
+  set file [open /dev/null r]
+}
+while {[gets $file line] >= 0} {
+  if {[regexp {congestion:(\d+)} $line -> overflow]} {
+    continue
+  }
+  if {![regexp {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $line -> x1 y1 x2 y2]} {
+    continue
+  }
+  set x [expr {($x1 + $x2) / 2 * $dbu}]
+  set y [expr {($y1 + $y2) / 2 * $dbu}]
+  if {$x < $spine_x1 || $x > $spine_x2} {
+    incr other_overflow $overflow
+  } elseif {$y < [lindex $rows 1 0]} {
+    incr strip_overflow $overflow
+  } else {
+    incr spine_overflow $overflow
+  }
+}
+close $file
+puts "Top: overflow in the spine $spine_overflow, below it in the strip $strip_overflow, elsewhere $other_overflow tracks"
 
 # Time the stages again on the routed wires
 set ::top_parasitics global_routing

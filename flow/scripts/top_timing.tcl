@@ -5,7 +5,7 @@ if {![info exists ::top_parasitics]} {
   set ::top_parasitics placement
 }
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+load_design 3_6_top_repair.odb 3_6_top_repair.sdc
 estimate_parasitics -$::top_parasitics
 puts "Top: timing with wires estimated from $::top_parasitics"
 set corner slow
@@ -36,10 +36,13 @@ proc report_stage {label paths} {
 
 # Collect the tile pins
 set tile_inputs {}
-set tile_grants {}
+set tile_others {}
 foreach pin [get_pins -quiet -filter "direction == input" u_tile*/*] {
-  if {![regexp {/(clk)$} [get_full_name $pin]]} {
+  set name [get_full_name $pin]
+  if {[regexp {/(req|beat)_} $name]} {
     lappend tile_inputs $pin
+  } elseif {![regexp {/clk$} $name]} {
+    lappend tile_others $pin
   }
 }
 set tile_grants [get_pins -quiet u_tile*/gnt_valid*]
@@ -50,6 +53,8 @@ set count 100000
 # Time the spine stages and the straight egress and credit paths
 report_stage "ingress to tiles" [find_timing_paths -to $tile_inputs -corner $corner -path_delay max \
   -group_path_count $count -endpoint_path_count 1]
+report_stage "other tile inputs" [find_timing_paths -to $tile_others -corner $corner -path_delay max \
+  -group_path_count $count -endpoint_path_count 1]
 report_stage "tiles to grant register" [find_timing_paths -from $tile_grants -corner $corner -path_delay max \
   -group_path_count $count -endpoint_path_count 1]
 report_stage "tiles to egress pins" [find_timing_paths -from $tile_egress -corner $corner -path_delay max \
@@ -59,6 +64,7 @@ report_stage "credit pins to tiles" [find_timing_paths -to $tile_credits -corner
 
 # Show the worst spine path and the whole top
 report_checks -to $tile_inputs -corner $corner -path_delay max -fields {fanout capacitance slew} -digits 1
+report_checks -to $tile_others -corner $corner -path_delay max -digits 1
 report_checks -from $tile_grants -corner $corner -path_delay max -digits 1
 report_tns
 report_wns

@@ -18,11 +18,14 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # Floorplan
-export TILE_CELL_GROWTH  = 1.1 1.15
+# Scan adds a tenth to the synthesized area. The first routed run grew the scan netlist by 29% more
+# (clock tree, hold buffers and repair), so the core is sized for that.
+export TILE_CELL_GROWTH  = 1.1 1.29
 export TILE_UTILIZATION  = 0.50
 export TILE_ASPECT       = 2.5
 export TILE_KEEPOUT      = 12.0
 export TILE_CORE_MARGIN  = 1.08
+export TILE_SPINE_CLEARANCE = 10.0
 export PRE_FLOORPLAN_TCL = $(TILE_SCRIPTS)/tile_size.tcl
 export FOOTPRINT_TCL     = $(TILE_SCRIPTS)/tile_floorplan.tcl
 
@@ -34,6 +37,7 @@ export SCAN_CHAIN_TO     = scan_out[%d]
 export SCAN_EXCLUDE      =
 export SCAN_SEGMENTS     =
 export SCAN_LOCKUP_CELL  = DLLx1_ASAP7_75t_R
+export SCAN_PORT_BUFFER  = BUFx2_ASAP7_75t_R A Y
 export SCAN_CHAIN_FILE   = $(RESULTS_DIR)/xbr_tile_chains.txt
 export POST_FLOORPLAN_TCL = $(TILE_SCRIPTS)/scan_swap.tcl
 
@@ -50,7 +54,25 @@ export TILE_BAND_COLUMN      = 0.25 0.75 *u_column*
 export TILE_BAND_SPINE       = 0.55 1.00 *_q* *u_filter* *u_ranker* *u_slot* gnt_valid* tile_rst_n* enable*
 export POST_GLOBAL_PLACE_TCL = $(TILE_SCRIPTS)/tile_place.tcl
 
+# Clock tree
+# Port budgets count from the mean clock arrival, so the stock repair after the tree is skipped and the
+# repair hook reads the constraints again once the tree exists.
+export CTS_CLUSTER_SIZE       = 24
+export CTS_CLUSTER_DIAMETER   = 12
+export PRE_CTS_TCL            = $(TILE_SCRIPTS)/tile_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TILE_SCRIPTS)/tile_cts_repair.tcl
+export TILE_FLOW_SDC         ?= $(SDC_FILE)
+
+# Timing repair
+# The hold margin covers the few ps by which hold inside a tile reads worse in the top's flat timing.
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN  = 5
+
 # Routing layers
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M6
+
+# Abstract
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)

@@ -1,0 +1,36 @@
+# Spine net layers
+
+set block [ord::get_db_block]
+
+# Walk back from each broadcast pin of the tiles through its repeaters to the ingress register
+set spine_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(TILE_MASTER)} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^(req|beat)_} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    while {$net ne "NULL" && ![dict exists $spine_nets [$net getName]]} {
+      dict set spine_nets [$net getName] 1
+      set driver "NULL"
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver $other
+        }
+      }
+      if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+}
+
+# Keep them on M4 to M7
+# M5 and M7 carry the long vertical runs at about half the resistance of M3, and M3 stays free for the
+# grants, the repeaters' pins and the strip's own wiring.
+set_net_routing -layers $::env(TOP_SPINE_LAYERS) [get_nets [dict keys $spine_nets]]
+puts "Top: [dict size $spine_nets] spine nets held to $::env(TOP_SPINE_LAYERS)"
