@@ -954,6 +954,19 @@ module xbr_tb;
     cycles(800);
     drain();
 
+    // Every output's class pointers, with random classes
+    for (int base = 0; base < NUM_OUTPUTS; base += 8) begin
+      $display("contention: random classes on outputs %0d to %0d", base, base + 7);
+      set_all_ports(MODE_RANDOM, 100);
+      for (int p = 0; p < port_count; p++) begin
+        port_dest_a[p]    = base;
+        port_dest_span[p] = 8;
+      end
+      traffic_on = 1'b1;
+      cycles(400);
+      drain();
+    end
+
     $display("contention: random traffic at half rate on every output");
     set_all_ports(MODE_RANDOM, 50);
     traffic_on = 1'b1;
@@ -1043,6 +1056,22 @@ module xbr_tb;
     expect_errors(8'h0C, 32'hFFFF_FFFF);
     reg_write_word(8'h0C, 32'hFFFF_FFFF);
     expect_errors(8'h0C, 32'h0);
+
+    $display("errors: port 3 drops the beats of one cell to each output of tile 0");
+    for (int o = 0; o < TILE_OUTPUTS; o++) begin
+      set_all_ports(MODE_OFF, 0);
+      port_mode[3]        = MODE_FIXED;
+      port_dest_a[3]      = o;
+      port_rate[3]        = 100;
+      port_fault[3]       = FAULT_DROP;
+      port_fault_cells[3] = 1;
+      traffic_on = 1'b1;
+      while (port_fault_cells[3] > 0) begin
+        cycles(8);
+      end
+      drain();
+      check_idle();
+    end
 
     $display("errors: permutation traffic at full rate after the dropped beats");
     set_all_ports(MODE_PERMUTATION, 100);
