@@ -14,4 +14,5 @@ T1     xbr_tile      detailed placement, depth 8 +82.3     0          -9.1      
 T2     xbr_tile      detailed placement, fences  +75       0          -          -              -         -
 T3     xbr_tile      detailed placement          +82.9     0          -9.5       -              -         -
 P1     hornby_xbr    global route                -657      -312,000   -10        26,357         -         -
+P2     hornby_xbr    global route, run 9         +4.1      0          -          0              -         -
 ====== ============= =========================== ========= ========== ========== ============== ========= ==========
