@@ -73,7 +73,8 @@ its findings here.
        190 x 670 um. The spine is the top's own region, since no 10 um channel
        could carry it.
      - Global route of the top with its real pins and straps: no overflow,
-       with each layer's usage in the spine reported.
+       with each layer's usage in the spine reported (run P2: 74.9 um,
+       zero overflow, M5 57% and M7 47% in each tile row).
    * - R6
      - 3,600 um2 of synthesized cells in 54 x 136 um gave 50% before scan.
        Scan flops added about 300 um2 and the tree and repair 8 to 24% more, so

@@ -2,8 +2,8 @@
 Hornby-XBR integration notes
 =============================
 
-Hornby-XBR is delivered as one hard block, ``hornby_xbr``, of about
-190 x 670 um in ASAP7. It contains eight copies of the hardened tile
+Hornby-XBR is delivered as one hard block, ``hornby_xbr``, of
+196.72 x 618.84 um in ASAP7 (the placed outline). It contains eight copies of the hardened tile
 ``xbr_tile`` and no other macros. The ingress buffer abuts its south edge,
 and the output-queue memories abut its west edge (outputs 0 to 15) and east
 edge (outputs 16 to 31). The block runs its core at 1.171875 GHz and its

@@ -223,8 +223,10 @@ height). With the first estimate of 3,600 um2 of synthesized cells::
 
 The outline is rounded up to whole sites (0.054 um) and rows (0.27 um), which
 gives 61.02 x 152.01 um (1,130 sites by 563 rows) and 49.9% utilization. The
-flow applies the same arithmetic to the measured synthesized area, which is
-pending the first synthesis run. Utilization is judged on the routed tile as
+flow applies the same arithmetic to the measured synthesized area, with a
+margin for the hold buffers after the tree. From the 2,561 um2 of the first
+synthesis at depth 16 it gives 56.59 x 138.24 um (an aspect of 1:2.44), and the
+routed tile stands at 48.7% outside the keep-out. Utilization is judged on the routed tile as
 the area of all cells except fill and decap over the core area outside the
 keep-out.
 
@@ -308,7 +310,9 @@ layer reduction about 35 tracks per um are usable. The spine therefore needs
 at least 1,704 / 35 = 48.7 um, and it is planned at 50 to 75 um. At 50 um the
 south end uses 97% of the usable tracks, and at 75 um it uses 65%, which
 leaves room for the pins of some 10,000 repeaters. The first global route of
-the top sets the width within that range.
+the top sets the width within that range. It came to 74.9 um, because the
+broadcast runs as 1,344 trunks on M5 and M7 with one repeater a tile row, and
+the spine then uses 57% of M5's tracks and 47% of M7's in each tile row.
 
 The ingress and grant registers, the register block and the test clocking sit
 in a strip along the south edge, planned at 25 um. The die outline is::
@@ -319,6 +323,10 @@ in a strip along the south edge, planned at 25 um. The die outline is::
 The 4 um on each side leaves room between a tile's outer edge and the die edge
 for the egress pin buffers. The farthest tile input lies about
 25 + 3 x 162 + 140 = 651 um from the ingress registers.
+
+With the routed tile of 56.59 x 138.24 um, the 74.9 um spine and a 48.6 um
+south strip, the placed die is 196.72 x 618.84 um, and the tiles of a column
+stand 4.2 to 4.4 um apart.
 
 Top pins
 --------
@@ -334,9 +342,10 @@ east    560    egress and credits of outputs 16 to 31
 
 South pins lie on M3 and M5, at least two tracks apart, which gives 13.9 and
 10.4 slots per um, or 24.3 in all. The 1,475 pins need at least 61 um. They
-are spread over about 130 um centred on the spine and fill 47% of the slots
-there, which keeps the ingress registers near the spine's south end, where
-every broadcast bit turns north. West and east pins lie on M4 beside their
+are spread over the spine's own width, 74.9 um, 0.051 um apart on M3 and M5 in
+turn, with the register port just west of them and the scan pins just east,
+about 80 um in all. This keeps each port's ingress registers below the
+spine's south end, where every broadcast bit turns north. West and east pins lie on M4 beside their
 tile's outer-edge pins, 140 pins per tile over its 152 um, at an average pitch
 of about 1.1 um. The top routes signals on M2 to M7. M7 also carries supply
 straps, and M8 and M9 carry only supply.
