@@ -39,8 +39,8 @@ signoff_step() {
 }
 
 # Function checks of both levels
-step function_tile signoff_step "$out/function_tile" signoff/xbr_tile.toml --only lock,design,bench,mutants --out build/ci/signoff_tile_function -j 4
-step function_top signoff_step "$out/function_top" signoff/hornby_xbr.toml --only lock,design,bench,mutants --out build/ci/signoff_top_function -j 4
+step function_tile signoff_step "$out/function_tile" signoff/xbr_tile.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_tile_function -j 4
+step function_top signoff_step "$out/function_top" signoff/hornby_xbr.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top_function -j 4
 
 # Four-state check after reset and the FIFO depth limits
 step xcheck make sim-xcheck
