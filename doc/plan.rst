@@ -223,8 +223,10 @@ height). With the first estimate of 3,600 um2 of synthesized cells::
 
 The outline is rounded up to whole sites (0.054 um) and rows (0.27 um), which
 gives 61.02 x 152.01 um (1,130 sites by 563 rows) and 49.9% utilization. The
-flow applies the same arithmetic to the measured synthesized area, with a
-margin for the hold buffers after the tree. From the 2,561 um2 of the first
+flow applies the same arithmetic to the measured synthesized area, with the
+growth measured on the routed tile: 1.1 for scan and 1.29 for the tree and
+repair, where the estimate had 1.15, because hold repair added about 3,300
+buffers on the spine inputs. From the 2,561 um2 of the first
 synthesis at depth 16 it gives 56.59 x 138.24 um (an aspect of 1:2.44), and the
 routed tile stands at 48.7% outside the keep-out. Utilization is judged on the routed tile as
 the area of all cells except fill and decap over the core area outside the

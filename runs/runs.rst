@@ -13,6 +13,10 @@ S1     xbr_tile      synthesis, depths 4, 8, 16  -8        n/a        n/a       
 T1     xbr_tile      detailed placement, depth 8 +82.3     0          -9.1       -              -         -
 T2     xbr_tile      detailed placement, fences  +75       0          -          -              -         -
 T3     xbr_tile      detailed placement          +82.9     0          -9.5       -              -         -
+T4     xbr_tile      global route                +42.7     0          repaired   0              -         -
+T5     xbr_tile      routed, timing checks       +45.7     0          +5.9       0              0         -
+T6     xbr_tile      routed, whole sign-off      +42.9     0          +5.4       0              0         -
+T7     xbr_tile      routed, whole sign-off      +35.6     0          +7.1       0              0         -
 P1     hornby_xbr    global route                -657      -312,000   -10        26,357         -         -
 P2     hornby_xbr    global route, run 9         +4.1      0          -          0              -         -
 ====== ============= =========================== ========= ========== ========== ============== ========= ==========
