@@ -302,35 +302,41 @@ def busiest_window(level, paths, stimulus):
 
 
 def cell_models(cell_dir, masters, work):
-    sources = []
+    own_path = Path(__file__).resolve().parent.parent / "tb" / "scan_cells.v"
+    if not own_path.is_file():
+        fail(f"no cell models {own_path}")
+    own_text = own_path.read_text()
+    own = set(re.findall(r"^module\s+(\w+)", own_text, re.M))
+    texts = {}
     for name in MODEL_FILES:
         source = cell_dir / name
         if not source.is_file():
             fail(f"no cell model {source}")
-        sources.append(source)
-    texts = {source: source.read_text() for source in sources}
-    known = set()
-    for text in texts.values():
-        known.update(re.findall(r"^module\s+(\w+)", text, re.M))
+        texts[source.name] = source.read_text()
 
-    # Rename the RVT models for the other threshold voltages, leaving out the primitives they share
+    # Copy the kit's models without the cells modelled here, and rename them for the other threshold voltages
     cell_work = work / "cells"
     cell_work.mkdir(parents=True, exist_ok=True)
     flavours = sorted({match.group(1) for master in masters for match in [re.search(r"_ASAP7_75t_(L|SL)$", master)] if match})
-    renamed = []
-    for flavour in flavours:
-        for source, text in texts.items():
-            text = re.sub(r"^primitive\b.*?^endprimitive\b", "", text, flags=re.M | re.S)
-            text = re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavour}", text)
-            target = cell_work / source.name.replace("RVT", f"{flavour}VT")
+    models = []
+    known = set()
+    for flavour in ["R"] + flavours:
+        for name, text in list(texts.items()) + [("scan_cells.v", own_text)]:
+            if name != "scan_cells.v":
+                for module in own:
+                    text = re.sub(rf"^module\s+{module}\b.*?^endmodule\b", "", text, flags=re.M | re.S)
+            if flavour != "R":
+                text = re.sub(r"^primitive\b.*?^endprimitive\b", "", text, flags=re.M | re.S)
+                text = re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavour}", text)
+            target = cell_work / name.replace("RVT", f"{flavour}VT").replace(".v", f"_{flavour}.v")
             target.write_text(text)
             known.update(re.findall(r"^module\s+(\w+)", text, re.M))
-            renamed.append(target)
+            models.append(target)
 
     missing = sorted(set(masters) - known)
     if missing:
         fail(f"no cell model for {', '.join(missing[:8])}")
-    return sources + renamed
+    return models
 
 
 def write_bench(path, level, top, ports, chain_count, flops, settings):
