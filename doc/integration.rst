@@ -173,19 +173,20 @@ after the layouts are complete. Each level's views land in
 View                Top ``hornby_xbr``                Tile ``xbr_tile``
 =================== ================================= ==================================
 GDS                 ``hornby_xbr.gds`` (tiles merged)  ``xbr_tile.gds``
-LEF                 ``hornby_xbr.lef``                 ``xbr_tile.lef``
-Liberty             ``hornby_xbr_slow.lib``,           ``xbr_tile_slow.lib``,
-                    ``hornby_xbr_typical.lib``,        ``xbr_tile_typical.lib``,
-                    ``hornby_xbr_fast.lib``            ``xbr_tile_fast.lib``
+LEF                 not built yet                      ``xbr_tile.lef``
+Liberty             not built yet                      ``xbr_tile_slow.lib``,
+                                                       ``xbr_tile_typical.lib``,
+                                                       ``xbr_tile_fast.lib``
 netlist             ``hornby_xbr.v``                   ``xbr_tile.v``
-SPEF                ``hornby_xbr_slow.spef``,          ``xbr_tile_slow.spef``,
-                    ``hornby_xbr_fast.spef``           ``xbr_tile_fast.spef``
+SPEF                ``hornby_xbr.spef``                ``xbr_tile.spef``
 SDC                 ``hornby_xbr_func.sdc``,           ``xbr_tile_func.sdc``,
                     ``hornby_xbr_shift.sdc``           ``xbr_tile_shift.sdc``
 chain definitions   ``hornby_xbr_chains.txt``          ``xbr_tile_chains.txt``
-IR maps             functional and worst shift window  functional and worst shift window
+IR maps             ``make ir-maps``                   ``make ir-maps``
 =================== ================================= ==================================
 
+ASAP7 has one set of extraction rules, so one SPEF serves every corner. The
+top's own abstract (LEF and Liberty of the whole block) is not built yet.
 The SDC files are copies of the repository's ``constraints/`` files. Each
 Liberty view is written with one corner loaded, so the fast view carries the
 fast corner's clock-to-output. Each view's state at the time of hand-off is
