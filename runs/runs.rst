@@ -17,6 +17,7 @@ T4     xbr_tile      global route                +42.7     0          repaired  
 T5     xbr_tile      routed, timing checks       +45.7     0          +5.9       0              0         -
 T6     xbr_tile      routed, whole sign-off      +42.9     0          +5.4       0              0         -
 T7     xbr_tile      routed, whole sign-off      +35.6     0          +7.1       0              0         -
+T8     xbr_tile      SIGNOFF PASS (func)         +35.6     0          +7.1       0              0         3,536
 P1     hornby_xbr    global route                -657      -312,000   -10        26,357         -         -
 P2     hornby_xbr    global route, run 9         +4.1      0          -          0              -         -
 ====== ============= =========================== ========= ========== ========== ============== ========= ==========
