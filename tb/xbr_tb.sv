@@ -1545,6 +1545,11 @@ module xbr_tb;
     period = 0.853333;
     if ($value$plusargs("period_ns=%f", period)) begin
     end
+
+    // Slow the core clock for a power case whose mode times clk at another period
+    // The sign-off command appends +period_ns to every run, so this plusarg wins over it.
+    if ($value$plusargs("core_period_ns=%f", period)) begin
+    end
     reset_length = 8 * REG_PERIOD;
     if (16 * period > reset_length) begin
       reset_length = 16 * period;
