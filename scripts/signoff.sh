@@ -35,9 +35,9 @@ step top_layout make flow-top-final flow-top-routed-image
 
 # Sign off the tile, then the top on it, each in both power cases
 step signoff_tile signoff run signoff/xbr_tile.toml -j 8 --out build/signoff/xbr_tile-func
-step signoff_tile_shift signoff run signoff/xbr_tile.toml -j 8 -D variant=shift -D run="test=scan,seed=8 +core_period_ns=5" -D window=shift_window --out build/signoff/xbr_tile-shift
+step signoff_tile_shift signoff run signoff/xbr_tile.toml -j 8 -D variant=shift -D run="test=scan,seed=8 +core_period_ns=5" -D window=shift_cycle --out build/signoff/xbr_tile-shift
 step signoff_top signoff run signoff/hornby_xbr.toml -j 8 --out build/signoff/hornby_xbr-func
-step signoff_top_shift signoff run signoff/hornby_xbr.toml -j 8 -D variant=shift -D run="test=scan,seed=8 +core_period_ns=5" -D window=shift_window --out build/signoff/hornby_xbr-shift
+step signoff_top_shift signoff run signoff/hornby_xbr.toml -j 8 -D variant=shift -D run="test=scan,seed=8 +core_period_ns=5" -D window=shift_cycle --out build/signoff/hornby_xbr-shift
 
 # Targets that the sign-off command does not measure
 step scan_shift make scan-sim

@@ -5,7 +5,7 @@ design = "design.json"
 patience = 3
 
 # Functional and shift IR are variants that differ only in power. For the worst shift window, run
-# with -D variant=shift -D run="test=scan,seed=8 +core_period_ns=5" -D window=shift_window.
+# with -D variant=shift -D run="test=scan,seed=8 +core_period_ns=5" -D window=shift_cycle.
 name = "hornby_xbr-$variant"
 
 [vars]

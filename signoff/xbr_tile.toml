@@ -4,7 +4,7 @@ include = "signoff/xbr_tile.limits.toml"
 design = "designs/xbr_tile.json"
 
 # Functional and shift IR are variants that differ only in power. For the worst shift window, run
-# with -D variant=shift -D run="test=scan,seed=8 +core_period_ns=5" -D window=shift_window.
+# with -D variant=shift -D run="test=scan,seed=8 +core_period_ns=5" -D window=shift_cycle.
 name = "xbr_tile-$variant"
 
 [vars]

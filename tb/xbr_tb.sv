@@ -1427,6 +1427,11 @@ module xbr_tb;
     $display("FIGURE shift_window_start_ns %0.3f", window_start);
     $display("FIGURE shift_window_end_ns %0.3f", window_end);
 
+    // Give the whole shift cycle around that window, since power is judged over whole clock cycles
+    // The cycle starts half a window before the scan_ph0 edge, so it holds each phase's edge once.
+    $display("FIGURE shift_cycle_start_ns %0.3f", window_start - SCAN_PERIOD / 2.0);
+    $display("FIGURE shift_cycle_end_ns %0.3f", window_start + 3.5 * SCAN_PERIOD);
+
     $display("scan: back to functional mode, both resets, traffic again");
     clk_on     = 1'b1;
     reg_clk_on = 1'b1;
