@@ -668,6 +668,15 @@ therefore 16. Registering the tile number later added three flops, for 14,639
 instances at depth 16. The sustained run must reach full rate with L = 17 at
 depth 16 and at depth 4.
 
+RTL freeze
+==========
+
+The RTL is frozen at commit ``400db11``, the last change to ``rtl/``. At that
+commit the bench passes every run on the RTL, the function checks of both
+levels pass with coverage and mutants, and the tile built from it is signed
+off. A later change to ``rtl/`` needs a reason from a report, a review or a
+failing test, and its commit names that reason.
+
 Verification
 ============
 
