@@ -127,3 +127,15 @@ ir-maps:
 
 ir-maps-bad:
 	$(call expect_failure,ir_map_bad,ir_map,$(IR_MAP) --out $(CHECKS_WORK)/cases/ir $(CHECKS_ROOT)/tests/cases/ir_bad)
+
+# Busiest stagger window of shift, bounded from the whole shift cycle's run
+.PHONY: check-shift-ir check-shift-ir-bad
+
+check-shift-ir:
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_shift_window_ir.py $(CHECKS_ROOT)/build/signoff/xbr_tile-shift/report.json --limit-pct 0.6
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_shift_window_ir.py $(CHECKS_ROOT)/build/signoff/hornby_xbr-shift/report.json --limit-pct 1.8
+
+check-shift-ir-bad:
+	@if $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_shift_window_ir.py $(CHECKS_ROOT)/tests/cases/shift_ir_bad/report.json --limit-pct 0.6; then \
+	  echo "check-shift-ir-bad: the check passed a window over its limit"; exit 1; fi
+	@echo "check-shift-ir-bad: failed as it should"

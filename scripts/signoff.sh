@@ -46,6 +46,7 @@ step flat_timing make check-flat-timing
 step utilization make check-utilization
 step slvt make check-slvt
 step ir_maps make ir-maps
+step shift_window_ir make check-shift-ir
 
 echo "signoff: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
