@@ -15,6 +15,13 @@ EQCHECK         ?= eqcheck
 PYTHON          ?= python3
 export OPENROAD_EXE = $(PLACE_ROUTE_EXE)
 
+# Setup repair of the top changes only the cells of failing paths. By default the router's repair resizes
+# every cell before detailed routing, which took 11,000 of the top's cells to another threshold voltage.
+export TOP_SETUP_REPAIR_ARGS ?= -few_cells
+
+# The spine's nets are held to their layers by the router's own command, which this hook runs.
+export TOP_NET_LAYERS_HOOK ?= $(TOOLS_ROOT)/tools/hooks/net_layers.tcl
+
 SYNTH_THREADS   ?= 4
 EQCHECK_THREADS ?= 4
 EQCHECK_BUDGET  ?= 3600
