@@ -88,6 +88,7 @@ set_clock_groups -asynchronous -allow_paths -group clk -group reg_clk
 # Every crossing ends on a two-flop synchronizer, or on a clear mask that is held while the clear
 # request is synchronized. One core period, the shorter of the two, bounds each one.
 set_max_delay 853.333 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+# The same bound holds the other way, from the core's error bits and handshake into the register block.
 set_max_delay 853.333 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # Hold has no meaning between unrelated edges.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

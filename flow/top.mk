@@ -33,7 +33,8 @@ TOP_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
 TOP_STAGES := 2_floorplan 3_place
 
 .PHONY: flow-top-netlist flow-top-views flow-top-floorplan flow-top-place flow-top-repair flow-top-defs \
-  flow-top-spine flow-top-timing flow-top-image flow-top-check flow-top-clean
+  flow-top-spine flow-top-timing flow-top-image flow-top-check flow-top-clean flow-top-cts flow-top-grt \
+  flow-top-route flow-top-eco flow-top-final flow-top-mode-timing flow-top-routed-image
 
 # Copy netlist and constraints
 flow-top-netlist:
@@ -47,7 +48,7 @@ flow-top-views:
 	@echo "flow-top: tile views from $(TOP_TILE_VIEWS)"
 	mkdir -p $(TOP_VIEWS)
 	cp $(TOP_TILE_VIEWS)/xbr_tile.lef $(TOP_TILE_VIEWS)/xbr_tile_slow.lib $(TOP_TILE_VIEWS)/xbr_tile_fast.lib \
-	  $(TOP_TILE_VIEWS)/xbr_tile_chains.txt $(TOP_VIEWS)/
+	  $(TOP_TILE_VIEWS)/xbr_tile_typical.lib $(TOP_TILE_VIEWS)/xbr_tile_chains.txt $(TOP_TILE_VIEWS)/6_final.gds $(TOP_VIEWS)/
 
 flow-top-floorplan: flow-top-netlist flow-top-views
 	$(TOP_MAKE) floorplan
@@ -80,6 +81,75 @@ flow-top-spine:
 flow-top-timing:
 	@echo "flow-top: placed timing"
 	$(TOP_MAKE) run RUN_SCRIPT=$(TOP_FLOW_ROOT)/flow/scripts/top_timing.tcl RUN_LOG_NAME_STEM=3_8_top_timing
+
+# Build the clock structure and trees on the repaired placement, and repair after the tree
+# The later stages are dropped first, since the stock flow is told that the tree stage is old and would
+# keep them.
+TOP_LATER_STAGES = 4_cts 5_1_grt 5_2_route 5_3_fillcell 5_route 6_1_fill 6_final
+
+flow-top-cts:
+	@echo "flow-top: clock tree of the placed top"
+	for stage in $(TOP_LATER_STAGES); do rm -f $(TOP_RESULTS)/$$stage.odb $(TOP_RESULTS)/$$stage.sdc; done
+	$(TOP_MAKE) run RUN_SCRIPT=$(TOP_FLOW_ROOT)/flow/scripts/top_cts.tcl RUN_LOG_NAME_STEM=4_1_cts
+
+# Route globally, route in detail and finish with the stock steps from the tree stage on
+TOP_ROUTE_MAKE = $(TOP_MAKE) -o $(TOP_RESULTS)/4_1_cts.odb
+
+flow-top-grt:
+	@echo "flow-top: global route"
+	$(TOP_ROUTE_MAKE) grt
+	$(MAKE) -f $(TOP_FLOW_ROOT)/flow/top.mk TOP_STAGES=5_1_grt flow-top-defs
+
+flow-top-route:
+	@echo "flow-top: detailed route"
+	$(TOP_ROUTE_MAKE) route
+	$(MAKE) -f $(TOP_FLOW_ROOT)/flow/top.mk TOP_STAGES=5_route flow-top-defs
+
+# Repair the last misses on the routed layout, and finish again
+# The repair times both modes at once with the flow's constraints. Rounds on the sign-off files of one
+# mode each undid the other mode: a shift round padded the credit inputs of the tiles on scan_ph1 to
+# scan_ph3 for hold against an ideal phase edge and broke their functional setup by 1 ns, and a functional
+# round took out 4,100 hold cells while it chased scan_in paths that its bound on crossings cannot meet.
+TOP_ECO_MODES ?= flow
+
+flow-top-eco:
+	@echo "flow-top: repair on the routed layout"
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_3_route_before_eco.odb
+	for mode in $(TOP_ECO_MODES); do \
+	  $(TOP_ROUTE_MAKE) TOP_ECO_MODE=$$mode CORNERS='slow typical fast' run RUN_SCRIPT=$(TOP_FLOW_ROOT)/flow/scripts/top_eco.tcl \
+	    RUN_LOG_NAME_STEM=5_4_eco_$$mode || exit 1; \
+	done
+	rm -f $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.*
+	$(MAKE) -f $(TOP_FLOW_ROOT)/flow/top.mk TOP_STAGES=5_route flow-top-defs
+	$(MAKE) -f $(TOP_FLOW_ROOT)/flow/top.mk flow-top-final
+
+flow-top-final:
+	@echo "flow-top: fill, final views and GDS"
+	$(TOP_ROUTE_MAKE) -o $(TOP_RESULTS)/5_route.odb -o $(TOP_RESULTS)/5_route.sdc finish
+	$(MAKE) -f $(TOP_FLOW_ROOT)/flow/top.mk flow-top-routed-image
+
+# Time the routed top in each mode at every corner, on its extracted wires
+flow-top-mode-timing:
+	for mode in func shift; do \
+	  echo "flow-top: routed timing in $$mode"; \
+	  $(TOP_ROUTE_MAKE) TOP_ECO_MODE=$$mode CORNERS='slow typical fast' run \
+	    RUN_SCRIPT=$(TOP_FLOW_ROOT)/flow/scripts/top_mode_timing.tcl RUN_LOG_NAME_STEM=6_timing_$$mode || exit 1; \
+	done
+
+# Draw the routed top, and a small copy for the README
+TOP_IMAGE_WIDTH       ?= 600
+TOP_IMAGE_SMALL_WIDTH ?= 240
+TOP_IMAGE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_VIEWS)/xbr_tile.lef
+
+flow-top-routed-image: $(TOP_RESULTS)/6_final.def
+	@echo "flow-top: pictures of the routed top"
+	for width in $(TOP_IMAGE_WIDTH) $(TOP_IMAGE_SMALL_WIDTH); do \
+	  name=$$([ $$width = $(TOP_IMAGE_WIDTH) ] && echo routed || echo small); \
+	  TOP_DEF=$< TOP_IMAGE=$(TOP_WORK)/hornby_xbr_$$name.png TOP_IMAGE_WIDTH=$$width TOP_IMAGE_ROUTES=1 \
+	    TOP_LEFS="$(TOP_IMAGE_LEFS)" QT_QPA_PLATFORM=offscreen \
+	    $(TOP_VIEWER) -exit -no_splash -gui $(TOP_FLOW_ROOT)/flow/scripts/top_image.tcl || exit 1; \
+	done
 
 flow-top-image: $(TOP_RESULTS)/3_6_top_repair.def
 	@echo "flow-top: picture of the placed top"

@@ -104,8 +104,8 @@ reason = "the flow swaps in scan flops and inserts the top's own eight chains be
 # Lockup latches between chain segments
 [[allow]]
 what = "latch"
-names = ["g_chain*u_latch"]
-reason = "a lockup latch, transparent while its launching clock is low, sits at every crossing between the top's chain and a tile and between tiles"
+names = ["g_chain*u_latch", "scan_lockup*"]
+reason = "a lockup latch, transparent while its launching clock is low, sits at every crossing between the top's chain and a tile, between tiles, and where a top chain passes from the register domain to the core domain"
 
 # Word addresses
 [[allow]]
@@ -120,82 +120,5 @@ mode = "$variant"
 workload = "$run"
 from_ns = "${window}_start_ns"
 to_ns = "${window}_end_ns"
-sources.VDD = [
-  ["M9", 7.310, 19.800],
-  ["M9", 7.310, 109.800],
-  ["M9", 7.310, 199.800],
-  ["M9", 7.310, 289.800],
-  ["M9", 7.310, 379.800],
-  ["M9", 7.310, 469.800],
-  ["M9", 7.310, 559.800],
-  ["M9", 7.310, 649.800],
-  ["M9", 52.310, 64.800],
-  ["M9", 52.310, 154.800],
-  ["M9", 52.310, 244.800],
-  ["M9", 52.310, 334.800],
-  ["M9", 52.310, 424.800],
-  ["M9", 52.310, 514.800],
-  ["M9", 52.310, 604.800],
-  ["M9", 97.310, 19.800],
-  ["M9", 97.310, 109.800],
-  ["M9", 97.310, 199.800],
-  ["M9", 97.310, 289.800],
-  ["M9", 97.310, 379.800],
-  ["M9", 97.310, 469.800],
-  ["M9", 97.310, 559.800],
-  ["M9", 97.310, 649.800],
-  ["M9", 142.310, 64.800],
-  ["M9", 142.310, 154.800],
-  ["M9", 142.310, 244.800],
-  ["M9", 142.310, 334.800],
-  ["M9", 142.310, 424.800],
-  ["M9", 142.310, 514.800],
-  ["M9", 142.310, 604.800],
-  ["M9", 187.310, 19.800],
-  ["M9", 187.310, 109.800],
-  ["M9", 187.310, 199.800],
-  ["M9", 187.310, 289.800],
-  ["M9", 187.310, 379.800],
-  ["M9", 187.310, 469.800],
-  ["M9", 187.310, 559.800],
-  ["M9", 187.310, 649.800],
-]
-sources.VSS = [
-  ["M9", 3.310, 64.800],
-  ["M9", 3.310, 154.800],
-  ["M9", 3.310, 244.800],
-  ["M9", 3.310, 334.800],
-  ["M9", 3.310, 424.800],
-  ["M9", 3.310, 514.800],
-  ["M9", 3.310, 604.800],
-  ["M9", 48.310, 19.800],
-  ["M9", 48.310, 109.800],
-  ["M9", 48.310, 199.800],
-  ["M9", 48.310, 289.800],
-  ["M9", 48.310, 379.800],
-  ["M9", 48.310, 469.800],
-  ["M9", 48.310, 559.800],
-  ["M9", 48.310, 649.800],
-  ["M9", 93.310, 64.800],
-  ["M9", 93.310, 154.800],
-  ["M9", 93.310, 244.800],
-  ["M9", 93.310, 334.800],
-  ["M9", 93.310, 424.800],
-  ["M9", 93.310, 514.800],
-  ["M9", 93.310, 604.800],
-  ["M9", 138.310, 19.800],
-  ["M9", 138.310, 109.800],
-  ["M9", 138.310, 199.800],
-  ["M9", 138.310, 289.800],
-  ["M9", 138.310, 379.800],
-  ["M9", 138.310, 469.800],
-  ["M9", 138.310, 559.800],
-  ["M9", 138.310, 649.800],
-  ["M9", 183.310, 64.800],
-  ["M9", 183.310, 154.800],
-  ["M9", 183.310, 244.800],
-  ["M9", 183.310, 334.800],
-  ["M9", 183.310, 424.800],
-  ["M9", 183.310, 514.800],
-  ["M9", 183.310, 604.800],
-]
+sources.VDD = [["M9", 10.361, 39.420], ["M9", 10.361, 129.420], ["M9", 10.361, 219.420], ["M9", 10.361, 309.420], ["M9", 10.361, 399.420], ["M9", 10.361, 489.420], ["M9", 10.361, 579.420], ["M9", 55.361, 84.420], ["M9", 55.361, 174.420], ["M9", 55.361, 264.420], ["M9", 55.361, 354.420], ["M9", 55.361, 444.420], ["M9", 55.361, 534.420], ["M9", 100.361, 39.420], ["M9", 100.361, 129.420], ["M9", 100.361, 219.420], ["M9", 100.361, 309.420], ["M9", 100.361, 399.420], ["M9", 100.361, 489.420], ["M9", 100.361, 579.420], ["M9", 145.361, 84.420], ["M9", 145.361, 174.420], ["M9", 145.361, 264.420], ["M9", 145.361, 354.420], ["M9", 145.361, 444.420], ["M9", 145.361, 534.420], ["M9", 190.361, 39.420], ["M9", 190.361, 129.420], ["M9", 190.361, 219.420], ["M9", 190.361, 309.420], ["M9", 190.361, 399.420], ["M9", 190.361, 489.420], ["M9", 190.361, 579.420]]
+sources.VSS = [["M9", 6.361, 84.420], ["M9", 6.361, 174.420], ["M9", 6.361, 264.420], ["M9", 6.361, 354.420], ["M9", 6.361, 444.420], ["M9", 6.361, 534.420], ["M9", 51.361, 39.420], ["M9", 51.361, 129.420], ["M9", 51.361, 219.420], ["M9", 51.361, 309.420], ["M9", 51.361, 399.420], ["M9", 51.361, 489.420], ["M9", 51.361, 579.420], ["M9", 96.361, 84.420], ["M9", 96.361, 174.420], ["M9", 96.361, 264.420], ["M9", 96.361, 354.420], ["M9", 96.361, 444.420], ["M9", 96.361, 534.420], ["M9", 141.361, 39.420], ["M9", 141.361, 129.420], ["M9", 141.361, 219.420], ["M9", 141.361, 309.420], ["M9", 141.361, 399.420], ["M9", 141.361, 489.420], ["M9", 141.361, 579.420], ["M9", 186.361, 84.420], ["M9", 186.361, 174.420], ["M9", 186.361, 264.420], ["M9", 186.361, 354.420], ["M9", 186.361, 444.420], ["M9", 186.361, 534.420]]

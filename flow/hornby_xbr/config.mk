@@ -21,6 +21,7 @@ export ASAP7_USE_VT   = RVT LVT SLVT
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/xbr_tile_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/xbr_tile_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TILE_VIEWS)/xbr_tile_typical.lib
 
 # Floorplan
 # The die is derived from the tile outline in the floorplan hook. The spine is sized from its vertical tracks
@@ -85,3 +86,47 @@ export SCAN_CHAIN_FILE       = $(RESULTS_DIR)/hornby_xbr_chains.txt
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
+
+# Clock tree
+# The multiplexers gather just above the port slices, right over the clk pin. Each tile's clock is repeated
+# up the spine with an LVT BUFx12f every 120 um, and the top's own trees are built after the placement repair.
+# BUFx2 pads even out the tile pins and then hold the top's registers behind the tiles' insertion delay.
+# The scan enable flop is clocked 240 ps before the eight chain-end latches on scan_ph3, which puts it
+# 213 ps from the mean of the nine, inside the 250 ps (5% of the phase period) allowed for port registers.
+export TOP_CLOCK_FOOT_RISE    = 2.0
+export TOP_CLOCK_BUFFER       = BUFx12f_ASAP7_75t_L
+export TOP_CLOCK_STAGE        = 120.0
+export TOP_CLOCK_TRUNK_PITCH  = 3.0
+export TOP_CLOCK_PAD_CELL     = BUFx2_ASAP7_75t_R
+export TOP_CLOCK_STEP         = 12.0
+export TOP_CLOCK_LEAD         = 20.0
+export TOP_SCAN_ENABLE_LEAD   = 240.0
+export CTS_BUF_LIST           = BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R
+export CTS_CLUSTER_SIZE       = 24
+export CTS_CLUSTER_DIAMETER   = 12
+
+# Repair after the tree
+# The port budgets follow the tree, so the stock repair is skipped and the constraints are read again first.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TOP_SCRIPTS)/top_cts_repair.tcl
+export TOP_FLOW_SDC          ?= $(SDC_FILE)
+export HOLD_SLACK_MARGIN      = 5
+
+# Global route
+# The stock repair on the global routes resizes every cell, so the hook repairs failing paths alone.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(TOP_SCRIPTS)/top_grt_repair.tcl
+
+# Repair on the routed layout
+# A round times the layout with one constraint file (the flow's own by default, or a mode's) at the
+# typical corner too, since sign-off checks hold there as well.
+export TOP_ECO_MODE ?= flow
+export TOP_ECO_SDC  ?= $(TOP_ROOT)/constraints/hornby_xbr_$(TOP_ECO_MODE).sdc
+
+# Final GDS
+# The tile's own GDS is merged in for its eight copies. The flow's own drop analysis is left out, because
+# sign-off runs it from the bumps and the platform gives M8 and M9 no resistance.
+export ADDITIONAL_GDS      = $(TILE_VIEWS)/6_final.gds
+export PWR_NETS_VOLTAGES   =
+export GND_NETS_VOLTAGES   =
+export SKIP_REPORT_METRICS = 1

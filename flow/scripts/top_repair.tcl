@@ -10,7 +10,7 @@ source [file join [file dirname [info script]] top_spine_nets.tcl]
 # 12,600 of them to another threshold, which left 29% of the top's cells on SLVT.
 estimate_parasitics -placement
 report_worst_slack -max
-repair_timing_helper -setup -few_cells
+repair_timing_helper -setup {*}$::env(TOP_SETUP_REPAIR_ARGS)
 
 # Legalize and save the stage
 detailed_placement

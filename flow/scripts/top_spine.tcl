@@ -19,7 +19,7 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 report_worst_slack -max
 if {[worst_slack -max] < 0} {
-  repair_timing_helper -setup -few_cells
+  repair_timing_helper -setup {*}$::env(TOP_SETUP_REPAIR_ARGS)
   detailed_placement
 }
 global_route -end_incremental

@@ -32,5 +32,6 @@ foreach inst [$block getInsts] {
 # Keep them on M4 to M7
 # M5 and M7 carry the long vertical runs at about half the resistance of M3, and M3 stays free for the
 # grants, the repeaters' pins and the strip's own wiring.
-set_net_routing -layers $::env(TOP_SPINE_LAYERS) [get_nets [dict keys $spine_nets]]
+set held_nets [get_nets [dict keys $spine_nets]]
+source $::env(TOP_NET_LAYERS_HOOK)
 puts "Top: [dict size $spine_nets] spine nets held to $::env(TOP_SPINE_LAYERS)"

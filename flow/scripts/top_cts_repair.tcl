@@ -1,0 +1,32 @@
+# Top repair after the clock tree
+
+# Read the constraints again on the built tree
+set ::clock_tree_built 1
+read_sdc $::env(TOP_FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Report the tree before repair
+source [file join [file dirname [info script]] top_clock_procs.tcl]
+report_clock_levels
+report_tns
+report_wns
+report_worst_slack -min
+
+# Repair slew and load on the moved cells
+# The shift counter and the lockup latches now stand far from the buffers that placement gave their nets.
+repair_design_helper
+
+# Repair hold at the fast corner and setup at the slow one
+# The delay cells are freed for hold. Every ingress pin needs about 50 ps at the fast corner, because its
+# minimum input delay of 0 counts from the mean arrival and the 5% derates part the two clock paths.
+unset_dont_use [get_lib_cells */HB*]
+repair_timing_helper {*}$::env(TOP_SETUP_REPAIR_ARGS)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_clock_levels
+report_tns
+report_wns
+report_worst_slack -min
