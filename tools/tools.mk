@@ -113,4 +113,9 @@ eqcheck-tile-placed:
 
 include $(wildcard $(TOOLS_ROOT)/tools/sim.mk)
 
+# Tool-neutral names for the equivalence targets, which the rest of the project calls
+.PHONY: equivalence-tile equivalence-tile-placed
+equivalence-tile: eqcheck-tile
+equivalence-tile-placed: eqcheck-tile-placed
+
 endif
