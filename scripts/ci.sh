@@ -53,7 +53,7 @@ step floorplan_tile make flow-tile-check
 step floorplan_tile_bad make flow-tile-check-bad
 
 # Equivalence of the placed, stitched tile with the RTL
-step equivalence_tile make eqcheck-tile-placed
+step equivalence_tile make equivalence-tile-placed
 
 # Constraints and taps before routing
 step early_tile signoff_step "$out/early_tile" signoff/xbr_tile.toml --early build/flow/xbr_tile/results/asap7/xbr_tile/base/3_place.def --out build/ci/signoff_tile_early -j 4
