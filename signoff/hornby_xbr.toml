@@ -96,10 +96,10 @@ reason = "scan_mode is set while every clock is stopped and held for the whole t
 
 # Scan is stitched by the flow
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps in scan flops and inserts the top's own eight chains between scan_in and the first lockup latch"
+reason = "the flow swaps in scan flops and inserts the top's own eight chains between scan_in and the first lockup latch; the scan enable comes from a flop ANDed with scan_mode, so functional mode holds scan_mode too"
 
 # Lockup latches between chain segments
 [[allow]]
