@@ -47,8 +47,8 @@ set core [at_mean_arrival clk]
 set register [at_mean_arrival reg_clk]
 
 # Ingress and grants
-# The scan outputs sit with the ingress on the south edge and take its budget in this mode.
-set south_inputs [get_ports {req_valid* req_dest* req_class* beat_*}]
+# The scan ports sit with the ingress on the south edge and take its budget in this mode.
+set south_inputs [get_ports {req_valid* req_dest* req_class* beat_* scan_in*}]
 set_input_delay {*}$core -max 340 $south_inputs
 set_input_delay {*}$core -min 0 $south_inputs
 set south_outputs [get_ports {req_ready gnt_valid* scan_out*}]
@@ -68,12 +68,6 @@ set_input_delay {*}$register -min 0 $register_inputs
 set register_outputs [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$register -max 4500 $register_outputs
 set_output_delay {*}$register -min 0 $register_outputs
-
-# Chain inputs
-# Each of the top's chains starts with the register block's flops, so scan_in reaches only reg_clk
-# registers and takes the register port's budget in this mode.
-set_input_delay {*}$register -max 4500 [get_ports scan_in*]
-set_input_delay {*}$register -min 0 [get_ports scan_in*]
 
 # Reset pins
 # rst_n and reg_rst_n are asynchronous and reach only their two-flop synchronizers. One core period

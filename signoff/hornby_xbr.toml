@@ -47,11 +47,11 @@ name = "scan_ph*"
 modes = ["func"]
 period_ns = 5.0
 
-# Scan ports in func: the chains start in the register block, and scan_out sits with the ingress
+# Scan ports in func sit on the south edge with the ingress
 [[timing.port]]
 name = "scan_in"
 modes = ["func"]
-input_ns = [0.0, 4.5]
+input_ns = [0.0, 0.34]
 
 [[timing.port]]
 name = "scan_out"
