@@ -49,5 +49,6 @@ those paths in the layout broke functional setup by 1 ns, so they were left. The
 in functional mode but are timed for hold in shift. Both are open in the pending list.
 
 A first set of timing checks on the older layout also found ``scan_in`` 321 ps short of a register-domain scan flop
-under the one-period bound between ``clk`` and ``reg_clk``; the functional constraints now time ``scan_in`` against
-``reg_clk``. Equivalence of the top's netlist and flat timing over the hierarchy were not run.
+under the one-period bound between ``clk`` and ``reg_clk``. It did not appear on the rebuilt layout. Timing
+``scan_in`` against ``reg_clk`` instead was tried and withdrawn, because before stitching ``scan_in`` reaches the first
+lockup latch on the core clock, and the early check of the synthesized top then failed on its cut hold. Equivalence of the top's netlist and flat timing over the hierarchy were not run.
