@@ -13,13 +13,14 @@ variant = "func"
 run = "test=workload"
 window = "workload"
 
-# Tile views from the tile flow
+# Tile views from the tile flow, and the top's layout
 tile_views = "build/flow/xbr_tile/results/asap7/xbr_tile/base"
+layout = "build/flow/hornby_xbr/results/asap7/hornby_xbr/base"
 
 [files]
 synth = "build/synth/hornby_xbr/synth.v"
-def = "build/flow/hornby_xbr/results/asap7/hornby_xbr/base/6_final.def"
-gds = "build/flow/hornby_xbr/results/asap7/hornby_xbr/base/6_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -96,10 +97,10 @@ reason = "scan_mode is set while every clock is stopped and held for the whole t
 
 # Scan is stitched by the flow
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "g_chain*.u_top_lockup.u_latch/D" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps in scan flops and inserts the top's own eight chains between scan_in and the first lockup latch; the scan enable comes from a flop ANDed with scan_mode, so functional mode holds scan_mode too"
+reason = "the flow swaps in scan flops and inserts the top's own eight chains between scan_in and the first lockup latch; the scan enable comes from a flop ANDed with scan_mode, so functional mode holds scan_mode too; the first lockup latch of each chain takes scan_in in the RTL and the top chain's last flop in the netlist, so its data pin is held, and the scan shift simulation checks that path"
 
 # Lockup latches between chain segments
 [[allow]]
