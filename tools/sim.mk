@@ -34,4 +34,7 @@ define xsim_run
 	  if [ $$status != 0 ]; then echo "sim: four-state run failed with exit $$status"; exit 1; fi
 endef
 
+# Netlist run, compiled and started in one step, with a file list and plusargs to follow: top, threads
+sim_netlist_run = $(XSIM) sim --timescale 1ns/1ps -nospecify --threads $(2) --build-threads $(2) --top $(1)
+
 endif
