@@ -6,9 +6,11 @@ import hashlib
 import os
 import random
 import re
+import shlex
 import subprocess
 import sys
 import threading
+import time
 from pathlib import Path
 
 TILE_ORDER = [0, 6, 1, 7, 2, 4, 3, 5]
@@ -500,7 +502,7 @@ def write_bench(path, level, top, ports, chain_count, flops, settings):
         "    #1;",
         "    for (int round_index = 0; round_index <= rounds; round_index++) begin",
         "      wait_until(edge_time(round_index + OUTPUT_LAG) - SAMPLE_LEAD);",
-        "      $fwrite(record, \"out %0d %h\\n\", round_index, scan_out);",
+        "      $fwrite(record, \"out %0d %b\\n\", round_index, scan_out);",
         "      if (round_index % 1000 == 0) $display(\"scan: round %0d of %0d\", round_index, rounds);",
         "    end",
         "    $fwrite(record, \"end\\n\");",
@@ -544,8 +546,10 @@ def build(bench, sources, obj, verilator, threads):
     return binary
 
 
-def run_bench(binary, arguments, log_path, seed, timeout):
-    command = [str(binary), "+verilator+quiet", "+verilator+rand+reset+2", f"+verilator+seed+{seed}"] + arguments
+def run_bench(command, log_path, timeout):
+    # Return the seconds to the bench's first message and to its end
+    start = time.monotonic()
+    first_message = None
     process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     timer = threading.Timer(timeout, process.kill)
     timer.start()
@@ -553,17 +557,23 @@ def run_bench(binary, arguments, log_path, seed, timeout):
         for line in process.stdout:
             run_log.write(line)
             if line.startswith("scan:"):
+                if first_message is None:
+                    first_message = time.monotonic() - start
                 print(line.rstrip(), flush=True)
     process.wait()
     timed_out = not timer.is_alive()
     timer.cancel()
+    total = time.monotonic() - start
     if timed_out:
         fail(f"bench timed out after {timeout} s")
     if process.returncode != 0:
+        print("\n".join(Path(log_path).read_text().splitlines()[-20:]))
         fail(f"bench exited with {process.returncode}, see {log_path}")
+    return (first_message if first_message is not None else total), total
 
 
 def read_record(path, chain_count, flop_count):
+    # Keep each bit as its character, so an unknown or floating bit fails where it is checked
     outputs = {}
     states = {}
     complete = False
@@ -573,14 +583,11 @@ def read_record(path, chain_count, flop_count):
         fields = line.split()
         if fields == ["end"]:
             complete = True
-        elif len(fields) == 3 and fields[0] == "out":
-            value = int(fields[2], 16) if re.fullmatch(r"[0-9a-fA-F]+", fields[2]) else None
-            if value is None:
-                fail(f"{path}:{number}: scan_out is {fields[2]}")
+        elif len(fields) == 3 and fields[0] == "out" and len(fields[2]) == chain_count:
             for chain in range(chain_count):
-                outputs[(int(fields[1]), chain)] = (value >> chain) & 1
+                outputs[(int(fields[1]), chain)] = fields[2][chain_count - 1 - chain].lower()
         elif len(fields) == 3 and fields[0] == "flops" and len(fields[2]) == flop_count:
-            states[int(fields[1])] = fields[2]
+            states[int(fields[1])] = fields[2].lower()
         else:
             fail(f"{path}:{number}: unparsed record line")
     if not complete:
@@ -598,8 +605,10 @@ def main():
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--obj", type=Path, help="folder of the compiled bench, shared by runs of one netlist")
     parser.add_argument("--cells", type=Path, help="kit cell models, by default those of the flow's asap7 platform")
-    parser.add_argument("--verilator", default="verilator")
-    parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--verilator", default="verilator", help="Verilator, which builds the bench before it runs")
+    parser.add_argument("--run-command", default="",
+                        help="simulator command that compiles and runs at once, given a file list after -f")
+    parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--margin", type=int, default=16)
     parser.add_argument("--timeout", type=int, default=3600)
@@ -673,15 +682,27 @@ def main():
     if arguments.prepare:
         log(f"bench {bench} and stimulus {stimulus_path} written")
         return
-    binary = build(bench, models + sources, obj, arguments.verilator, arguments.threads)
     record_path = work / "record.txt"
-    run_bench(binary, [f"+stimulus={stimulus_path}", f"+record={record_path}"], work / "run.log",
-              arguments.seed, arguments.timeout)
+    plusargs = [f"+stimulus={stimulus_path}", f"+record={record_path}"]
+    if arguments.run_command:
+        file_list = obj / "sources.f"
+        file_list.write_text("\n".join(str(source) for source in models + sources + [bench]) + "\n")
+        log(f"compiling and running the bench from {file_list}")
+        command = shlex.split(arguments.run_command) + ["-f", str(file_list)] + plusargs
+        build_seconds, run_seconds = run_bench(command, work / "run.log", arguments.timeout)
+        run_seconds -= build_seconds
+    else:
+        start = time.monotonic()
+        binary = build(bench, models + sources, obj, arguments.verilator, arguments.threads)
+        build_seconds = time.monotonic() - start
+        command = [str(binary), "+verilator+quiet", "+verilator+rand+reset+2", f"+verilator+seed+{arguments.seed}"]
+        _, run_seconds = run_bench(command + plusargs, work / "run.log", arguments.timeout)
 
     # Compare every recorded bit with its expected value
     outputs, states = read_record(record_path, chain_count, len(flops))
     flop_index = {flop: index for index, flop in enumerate(flops)}
     failed = False
+    checked = [0, 0]
     print(f"{'chain':>5} {'flops':>6} {'inversion':>9} {'outputs':>8} {'states':>7} {'mismatches':>10}  result")
     for chain in range(chain_count):
         output_checks = 0
@@ -693,7 +714,7 @@ def main():
                 continue
             output_checks += 1
             got = outputs.get((round_index, chain))
-            if got != want:
+            if got != str(want):
                 mismatches.append(f"scan_out[{chain}] after round {round_index} is {got}, expected {want}")
         for checkpoint in stimulus["checkpoints"]:
             recorded = states.get(checkpoint)
@@ -709,6 +730,8 @@ def main():
                     where = f"{scope}/{name}" if scope else name
                     mismatches.append(f"flop {position} ({where}) after round {checkpoint} is {got}, expected {want}")
         length = len(paths[chain])
+        checked[0] += output_checks
+        checked[1] += state_checks
         result = "FAIL" if mismatches else "PASS"
         failed |= bool(mismatches)
         print(f"{chain:>5} {length:>6} {'inverting' if length % 2 else 'true':>9} {output_checks:>8} "
@@ -724,6 +747,9 @@ def main():
     log(f"busiest stagger window: scan_ph{window['phase']} edge of round {window['round']}, "
         f"{window['toggles']} of {len(flops)} chain flops toggle, {window['start']:.3f} to {window['end']:.3f} ns")
 
+    lengths = sorted({len(path) for path in paths})
+    log(f"{level}: {chain_count} chains of {' or '.join(map(str, lengths))} flops, {checked[0]} scan_out bits and "
+        f"{checked[1]} flop states checked, build {build_seconds:.1f} s, run {run_seconds:.1f} s")
     print("SCAN FAIL" if failed else "SCAN PASS", flush=True)
     sys.exit(1 if failed else 0)
 

@@ -37,26 +37,51 @@ def swap_segments(arguments):
           f"{second + 1} to {second + size}, in {arguments.output}")
 
 
-def cut_link(arguments):
-    lines = Path(arguments.chains).read_text().splitlines()
-    flops = chain_cells(lines, arguments.chain)
-    name = re.sub(r"\\(.)", r"\1", lines[flops[arguments.position - 1]].split()[1])
-    text = Path(arguments.input).read_text()
-
-    # Tie the scan input of one flop low
+def pin_match(text, name, pin):
+    # Find a pin connection of a named instance
     start = text.find("\\" + name + " ")
     if start < 0:
         plain = re.search(rf"\s{re.escape(name)}\s*\(", text)
         start = plain.start() if plain else -1
     end = text.find(");", start)
-    link = re.compile(r"\.SI\(([^()]+)\)")
-    match = link.search(text, start, end) if start >= 0 else None
+    match = re.compile(rf"\.{pin}\(([^()]+)\)").search(text, start, end) if start >= 0 else None
     if not match:
-        sys.exit(f"bad case: no scan input of {name} in {arguments.input}")
-    text = text[:match.start()] + ".SI(1'b0)" + text[match.end():]
+        sys.exit(f"bad case: no pin {pin} of {name}")
+    return match
+
+
+def flop_name(arguments, position):
+    if not arguments.chains:
+        sys.exit("bad case: a flop position needs --chains")
+    lines = Path(arguments.chains).read_text().splitlines()
+    flops = chain_cells(lines, arguments.chain)
+    return re.sub(r"\\(.)", r"\1", lines[flops[position - 1]].split()[1])
+
+
+def cut_link(arguments):
+    name = arguments.instance or flop_name(arguments, arguments.position)
+    text = Path(arguments.input).read_text()
+
+    # Tie the pin low
+    match = pin_match(text, name, arguments.pin)
+    text = text[:match.start()] + f".{arguments.pin}(1'b0)" + text[match.end():]
     Path(arguments.output).write_text(text)
-    print(f"bad case: chain {arguments.chain}, scan input of flop {arguments.position} ({name}) cut from "
-          f"{match.group(1)}, in {arguments.output}")
+    print(f"bad case: chain {arguments.chain}, pin {arguments.pin} of {name} cut from {match.group(1)}, "
+          f"in {arguments.output}")
+
+
+def skip_flop(arguments):
+    skipped = flop_name(arguments, arguments.position)
+    name = flop_name(arguments, arguments.position + 1)
+    text = Path(arguments.input).read_text()
+
+    # Feed the next flop from the skipped flop's own scan input, so the chain is one flop short
+    source = pin_match(text, skipped, "SI").group(1)
+    match = pin_match(text, name, "SI")
+    text = text[:match.start()] + f".SI({source})" + text[match.end():]
+    Path(arguments.output).write_text(text)
+    print(f"bad case: chain {arguments.chain}, flop {arguments.position} ({skipped}) left out of the chain, "
+          f"in {arguments.output}")
 
 
 def expect_failure(arguments):
@@ -89,10 +114,20 @@ swap.set_defaults(handler=swap_segments)
 cut = commands.add_parser("cut", help="tie one scan link of a netlist low")
 cut.add_argument("input")
 cut.add_argument("output")
-cut.add_argument("--chains", required=True)
+cut.add_argument("--chains")
 cut.add_argument("--chain", type=int, default=5)
 cut.add_argument("--position", type=int, default=200)
+cut.add_argument("--instance", help="cell to cut instead of a flop of the chain definition")
+cut.add_argument("--pin", default="SI")
 cut.set_defaults(handler=cut_link)
+
+skip = commands.add_parser("skip", help="leave one flop out of a chain of a netlist")
+skip.add_argument("input")
+skip.add_argument("output")
+skip.add_argument("--chains", required=True)
+skip.add_argument("--chain", type=int, default=1)
+skip.add_argument("--position", type=int, default=300)
+skip.set_defaults(handler=skip_flop)
 
 expect = commands.add_parser("expect", help="check that a run failed on the broken chain alone")
 expect.add_argument("log")
