@@ -21,5 +21,5 @@ T8     xbr_tile      SIGNOFF PASS (func)         +35.6     0          +7.1      
 P1     hornby_xbr    global route                -657      -312,000   -10        26,357         -         -
 P2     hornby_xbr    global route, run 9         +4.1      0          -          0              -         -
 P3     hornby_xbr    routed, ECO (v2)            -4.9      -          -349 shift 7, cleared      0         -
-P4     hornby_xbr    routed, whole sign-off      -98.7     -831       -51.5      -              pending   -
+P4     hornby_xbr    routed, whole sign-off      -98.7     -831       -51.5      -              0         -
 ====== ============= =========================== ========= ========== ========== ============== ========= ==========

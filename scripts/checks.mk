@@ -132,8 +132,8 @@ ir-maps-bad:
 .PHONY: check-shift-ir check-shift-ir-bad
 
 check-shift-ir:
-	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_shift_window_ir.py $(CHECKS_ROOT)/build/signoff/xbr_tile-shift/report.json --limit-pct 0.6
-	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_shift_window_ir.py $(CHECKS_ROOT)/build/signoff/hornby_xbr-shift/report.json --limit-pct 1.8
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_shift_window_ir.py $(CHECKS_ROOT)/build/signoff/xbr_tile-shiftcycle/report.json --limit-pct 0.6
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_shift_window_ir.py $(CHECKS_ROOT)/build/signoff/hornby_xbr-shiftcycle/report.json --limit-pct 1.8
 
 check-shift-ir-bad:
 	@if $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_shift_window_ir.py $(CHECKS_ROOT)/tests/cases/shift_ir_bad/report.json --limit-pct 0.6; then \

@@ -79,6 +79,13 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# Leave port paths to sign-off
+# Port budgets count from the mean clock arrival of the level's own registers and tile pins. Over the flat
+# hierarchy that mean takes in every tile register and moves by up to 100 ps, so port paths are judged
+# by sign-off alone and only paths between registers are judged here.
+set_false_path -from [all_inputs -no_clocks]
+set_false_path -to [all_outputs]
+
 # Report the worst paths
 set report $::env(FLAT_REPORT)
 file mkdir [file dirname $report]

@@ -3,8 +3,10 @@
 include = "signoff/xbr_tile.limits.toml"
 design = "designs/xbr_tile.json"
 
-# Functional and shift IR are variants that differ only in power. For the worst shift window, run
-# with -D variant=shift -D run="test=scan,seed=8 +core_period_ns=5" -D window=shift_cycle.
+# Functional and shift IR are variants that differ only in power. The shift case is the busiest stagger
+# window: -D variant=shift -D run="test=scan,seed=8 +core_period_ns=5" -D window=shift_window. The command
+# takes power over whole cycles only, so the same run with -D variant=shiftcycle -D window=shift_cycle
+# gives the whole 5 ns cycle from which make check-shift-ir bounds the window.
 name = "xbr_tile-$variant"
 
 [vars]
