@@ -701,5 +701,6 @@ L = 17. A four-state simulation checks that no control output is unknown after
 reset, and a scan shift simulation flushes every chain of the final netlist.
 The project's own scripts check skew, utilization, the SLVT share (at most 25%
 of cells), the floorplan and scan targets, and flat timing across the
-hierarchy. Which of these have run, and their results, is recorded in the
+hierarchy, which judges the paths between registers and leaves the port
+budgets to sign-off. Which of these have run, and their results, is recorded in the
 runs table.

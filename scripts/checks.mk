@@ -118,7 +118,7 @@ check-flat-timing-bad:
 	$(call expect_failure,flat_timing_bad,flat_hold,$(CASE) FLAT_REPORT=$(CHECKS_WORK)/cases/flat_timing_bad.rpt $(FLAT))
 
 # Static drop maps of both levels in both power cases
-IR_RUNS ?= $(foreach level,hornby_xbr xbr_tile,$(foreach case,func shift,$(CHECKS_ROOT)/build/signoff/$(level)-$(case)))
+IR_RUNS ?= $(foreach level,hornby_xbr xbr_tile,$(foreach case,func shiftcycle,$(CHECKS_ROOT)/build/signoff/$(level)-$(case)))
 
 IR_MAP = $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/ir_map.py
 
