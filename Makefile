@@ -14,7 +14,16 @@ include tools/tools.mk
 -include scripts/checks.mk
 -include scripts/scan.mk
 
-.PHONY: help ci signoff views
+.PHONY: help ci signoff views flow-top
+
+# The top from its netlist to GDS, one stage after another on the tile's current views
+flow-top:
+	$(MAKE) flow-top-place
+	$(MAKE) flow-top-cts
+	$(MAKE) flow-top-grt
+	$(MAKE) flow-top-route
+	$(MAKE) flow-top-eco
+	$(MAKE) flow-top-final
 
 # The checks that CI runs, with their closing count
 ci:

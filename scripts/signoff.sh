@@ -31,17 +31,17 @@ step() {
 # Build every level from the RTL to GDS
 step synthesis make synth-tile synth-top
 step tile_layout make flow-tile-final flow-tile-abstract flow-tile-image
-step top_layout make flow-top-final flow-top-routed-image
+step top_layout make flow-top flow-top-routed-image
 
 # Sign off the tile, then the top on it, each in both power cases
 # The sign-off command takes power over whole cycles only, so the shift case of the busiest 1.25 ns window
 # stays open there, and check-shift-ir bounds its drop from a run over the whole 5 ns shift cycle.
 step signoff_tile signoff run signoff/xbr_tile.toml -j 8 --out build/signoff/xbr_tile-func
-step signoff_tile_shift signoff run signoff/xbr_tile.toml -j 8 -D variant=shift -D run="test=scan,seed=8 +core_period_ns=5" -D window=shift_window --out build/signoff/xbr_tile-shift
-step signoff_tile_shift_cycle signoff run signoff/xbr_tile.toml -j 8 --only power,ir -D variant=shiftcycle -D run="test=scan,seed=8 +core_period_ns=5" -D window=shift_cycle --out build/signoff/xbr_tile-shiftcycle
+step signoff_tile_shift signoff run signoff/xbr_tile.toml -j 8 -D variant=shift -D power_mode=shift -D run="test=scan,seed=8 +core_period_ns=5" -D window=shift_window --out build/signoff/xbr_tile-shift
+step signoff_tile_shift_cycle signoff run signoff/xbr_tile.toml -j 8 --only power,ir -D variant=shiftcycle -D power_mode=shift -D run="test=scan,seed=8 +core_period_ns=5" -D window=shift_cycle --out build/signoff/xbr_tile-shiftcycle
 step signoff_top signoff run signoff/hornby_xbr.toml -j 8 --out build/signoff/hornby_xbr-func
-step signoff_top_shift signoff run signoff/hornby_xbr.toml -j 8 -D variant=shift -D run="test=scan,seed=8 +core_period_ns=5" -D window=shift_window --out build/signoff/hornby_xbr-shift
-step signoff_top_shift_cycle signoff run signoff/hornby_xbr.toml -j 8 --only power,ir -D variant=shiftcycle -D run="test=scan,seed=8 +core_period_ns=5" -D window=shift_cycle --out build/signoff/hornby_xbr-shiftcycle
+step signoff_top_shift signoff run signoff/hornby_xbr.toml -j 8 -D variant=shift -D power_mode=shift -D run="test=scan,seed=8 +core_period_ns=5" -D window=shift_window --out build/signoff/hornby_xbr-shift
+step signoff_top_shift_cycle signoff run signoff/hornby_xbr.toml -j 8 --only power,ir -D variant=shiftcycle -D power_mode=shift -D run="test=scan,seed=8 +core_period_ns=5" -D window=shift_cycle --out build/signoff/hornby_xbr-shiftcycle
 
 # Targets that the sign-off command does not measure
 step scan_shift make scan-sim

@@ -4,13 +4,15 @@ include = "signoff/xbr_tile.limits.toml"
 design = "designs/xbr_tile.json"
 
 # Functional and shift IR are variants that differ only in power. The shift case is the busiest stagger
-# window: -D variant=shift -D run="test=scan,seed=8 +core_period_ns=5" -D window=shift_window. The command
-# takes power over whole cycles only, so the same run with -D variant=shiftcycle -D window=shift_cycle
-# gives the whole 5 ns cycle from which make check-shift-ir bounds the window.
+# window: -D variant=shift -D power_mode=shift -D run="test=scan,seed=8 +core_period_ns=5"
+# -D window=shift_window. The command takes power over whole cycles only, so the same run with
+# -D variant=shiftcycle -D window=shift_cycle gives the whole 5 ns cycle from which make check-shift-ir
+# bounds the window.
 name = "xbr_tile-$variant"
 
 [vars]
 variant = "func"
+power_mode = "func"
 run = "test=workload"
 window = "workload"
 
@@ -100,7 +102,7 @@ reason = "the flow swaps in scan flops and stitches eight chains after global pl
 
 # Power from the top's sustained permutation run, the tile as it stands in the top's bench
 [power]
-mode = "$variant"
+mode = "$power_mode"
 workload = "$run"
 from_ns = "${window}_start_ns"
 to_ns = "${window}_end_ns"
