@@ -16,6 +16,12 @@ create_generated_clock -name scan_ph3 -source [get_ports scan_clk] -edges {7 11 
 # register. scan_en stays a timed input.
 set_case_analysis 1 [get_ports scan_mode]
 
+# Hold the resets released
+# The tester holds rst_n and reg_rst_n high for the whole shift. Both reach only the D pins of their
+# synchronizers' first stages, which take their scan inputs while scan_en is high, so neither pin
+# moves a register in this mode and neither is timed.
+set_case_analysis 1 [get_ports {rst_n reg_rst_n}]
+
 # Apply uncertainty and variation
 set_clock_uncertainty -setup 26 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]

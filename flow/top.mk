@@ -34,7 +34,8 @@ TOP_STAGES := 2_floorplan 3_place
 
 .PHONY: flow-top-netlist flow-top-views flow-top-floorplan flow-top-place flow-top-repair flow-top-defs \
   flow-top-spine flow-top-timing flow-top-image flow-top-check flow-top-clean flow-top-cts flow-top-grt \
-  flow-top-route flow-top-eco flow-top-final flow-top-mode-timing flow-top-routed-image
+  flow-top-route flow-top-eco flow-top-final flow-top-mode-timing flow-top-routed-image flow-top-extract \
+  flow-top-ir
 
 # Copy netlist and constraints
 flow-top-netlist:
@@ -110,14 +111,20 @@ flow-top-route:
 # mode each undid the other mode: a shift round padded the credit inputs of the tiles on scan_ph1 to
 # scan_ph3 for hold against an ideal phase edge and broke their functional setup by 1 ns, and a functional
 # round took out 4,100 hold cells while it chased scan_in paths that its bound on crossings cannot meet.
-TOP_ECO_MODES ?= flow
+# Each round times the wires of the round before, extracted again, so a later round mends what the
+# new wires of the round before missed by a few ps.
+TOP_ECO_MODES ?= flow flow flow
 
 flow-top-eco:
 	@echo "flow-top: repair on the routed layout"
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_3_route_before_eco.odb
+	round=0; \
 	for mode in $(TOP_ECO_MODES); do \
+	  round=$$((round + 1)); \
+	  $(MAKE) -f $(TOP_FLOW_ROOT)/flow/top.mk TOP_STAGES=5_route flow-top-defs || exit 1; \
+	  $(MAKE) -f $(TOP_FLOW_ROOT)/flow/top.mk TOP_EXTRACT_STAGE=5_route flow-top-extract || exit 1; \
 	  $(TOP_ROUTE_MAKE) TOP_ECO_MODE=$$mode CORNERS='slow typical fast' run RUN_SCRIPT=$(TOP_FLOW_ROOT)/flow/scripts/top_eco.tcl \
-	    RUN_LOG_NAME_STEM=5_4_eco_$$mode || exit 1; \
+	    RUN_LOG_NAME_STEM=5_4_eco_$${round}_$$mode || exit 1; \
 	done
 	rm -f $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.*
 	$(MAKE) -f $(TOP_FLOW_ROOT)/flow/top.mk TOP_STAGES=5_route flow-top-defs
@@ -126,7 +133,22 @@ flow-top-eco:
 flow-top-final:
 	@echo "flow-top: fill, final views and GDS"
 	$(TOP_ROUTE_MAKE) -o $(TOP_RESULTS)/5_route.odb -o $(TOP_RESULTS)/5_route.sdc finish
+	$(MAKE) -f $(TOP_FLOW_ROOT)/flow/top.mk TOP_EXTRACT_STAGE=6_final flow-top-extract
 	$(MAKE) -f $(TOP_FLOW_ROOT)/flow/top.mk flow-top-routed-image
+
+# Extract a routed stage's DEF as sign-off does, into the stage's SPEF
+# The router's own extraction spreads each wire's coupling along it and read the spine's grant stage
+# about 90 ps faster than sign-off. The final SPEF is replaced, so the checks and the hand-off read the
+# same wires as sign-off.
+# OpenROAD extracts here, because the place-and-route tool's extraction read 10% more capacitance on the median net.
+TOP_EXTRACTOR     ?= openroad
+TOP_EXTRACT_STAGE ?= 6_final
+
+flow-top-extract:
+	@echo "flow-top: extraction of $(TOP_EXTRACT_STAGE)"
+	TOP_EXTRACT_LEFS="$(TOP_IMAGE_LEFS)" STAGE_DEF=$(TOP_RESULTS)/$(TOP_EXTRACT_STAGE).def \
+	  STAGE_SPEF=$(TOP_RESULTS)/$(TOP_EXTRACT_STAGE).spef RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  $(TOP_EXTRACTOR) -exit -no_init -threads $(TOP_CORES) $(TOP_FLOW_ROOT)/flow/scripts/top_extract.tcl
 
 # Time the routed top in each mode at every corner, on its extracted wires
 flow-top-mode-timing:
@@ -157,6 +179,27 @@ flow-top-image: $(TOP_RESULTS)/3_6_top_repair.def
 	  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	  $(TOP_VIEWS)/xbr_tile.lef" QT_QPA_PLATFORM=offscreen \
 	  $(TOP_VIEWER) -exit -no_splash -gui $(TOP_FLOW_ROOT)/flow/scripts/top_image.tcl
+
+# Estimate the static drop of a stage, fed at the bumps with the instance power of a sign-off run
+# Cells that the run did not see take their master's mean power, and each tile its own run's.
+# It runs in OpenROAD, because the place-and-route tool's Tcl has no json package to read the tile's report.
+TOP_IR_STAGE       ?= 3_6_top_repair
+TOP_IR_POWER       ?= $(TOP_FLOW_ROOT)/build/signoff/hornby_xbr-func/power/instances.tsv
+TOP_IR_TILE_REPORT ?= $(TOP_FLOW_ROOT)/build/signoff/xbr_tile-func/report.json
+TOP_IR_OUT          = $(TOP_REPORTS)/ir_$(TOP_IR_STAGE)
+
+flow-top-ir: $(TOP_RESULTS)/$(TOP_IR_STAGE).def
+	@echo "flow-top: static drop of $(TOP_IR_STAGE)"
+	mkdir -p $(TOP_IR_OUT)
+	jobs=""; for net in VDD VSS; do \
+	  TOP_IR_LEFS="$(TOP_IMAGE_LEFS)" TOP_IR_DEF=$< TOP_IR_OUT=$(TOP_IR_OUT) TOP_IR_NETS=$$net \
+	    TOP_IR_POWER=$(TOP_IR_POWER) TOP_IR_TILE_REPORT=$(TOP_IR_TILE_REPORT) TILE_MASTER=xbr_tile \
+	    TOP_SOURCES_FILE=$(TOP_RESULTS)/power_sources.toml \
+	    $(TOP_VIEWER) -exit -no_splash -threads 2 $(TOP_FLOW_ROOT)/flow/scripts/top_ir.tcl \
+	    > $(TOP_IR_OUT)/$$net.log 2>&1 & jobs="$$jobs $$!"; \
+	done; \
+	status=0; for job in $$jobs; do wait $$job || status=1; done; \
+	grep -h "Top IR" $(TOP_IR_OUT)/VDD.log $(TOP_IR_OUT)/VSS.log; exit $$status
 
 # Hold the placed top to the floorplan targets
 flow-top-check: $(TOP_RESULTS)/3_6_top_repair.def

@@ -45,11 +45,16 @@ export MACRO_ROWS_HALO_Y  = 1.08
 export REMOVE_ABC_BUFFERS = 0
 
 # Power grid
-# Bumps alternate VDD and VSS on a 45 um array, so each bump column gets a strap of each supply on M9.
+# Bumps alternate VDD and VSS on a 45 um array, each on a 16 um pad. M8 and M9 carry straps of the two
+# supplies in turn, 1.6 um wide and 1.0 um apart (the rule deck's spacing for wide metal), so that every pad
+# covers three or four straps of its own supply each way.
 export TOP_BUMP_PITCH = 45.0
-export TOP_M9_STRAP   = 1.6 2.4
-export TOP_M8_STRAP   = 1.6 2.4 15.0
+export TOP_BUMP_PAD   = 16.0
+export TOP_M9_STRAP   = 1.6 1.0
+export TOP_M8_STRAP   = 1.6 1.0
 export TOP_M7_STRAP   = 0.544 0.48 10.8
+export TOP_M6_PITCH   = 5.4
+export TOP_M5_PITCH   = 5.4
 export PDN_TCL        = $(TOP_SCRIPTS)/top_pdn.tcl
 export POST_PDN_TCL   = $(TOP_SCRIPTS)/top_bumps.tcl
 export TOP_SOURCES_FILE ?= $(RESULTS_DIR)/power_sources.toml
@@ -67,12 +72,15 @@ export LAYER_PARASITICS_FILE  = $(TOP_SCRIPTS)/top_rc.tcl
 export TOP_SPINE_LAYERS       = M4-M7
 
 # Spine repeaters
-# Each broadcast bit gets a trunk repeater at the foot of every tile row and a stub repeater level with the
-# row's pins, and each grant one repeater a row on its way south. They are built before the resizer's repair.
+# Each broadcast bit gets a trunk repeater in every tile row and a stub repeater level with the row's pins, and
+# each grant one repeater a row on its way south. A column of 24 bits has its trunk repeaters three rows apart,
+# in a band just below the lowest tile pin of its bits, which spreads their current over the spine. They are
+# built before the resizer's repair.
 export PRE_RESIZE_TCL         = $(TOP_SCRIPTS)/top_repeaters.tcl
 export TOP_REPEATER_CELL      = BUFx12f_ASAP7_75t_L
 export TOP_STUB_CELL          = BUFx8_ASAP7_75t_L
 export TOP_REPEATER_BAND_ROWS = 24
+export TOP_REPEATER_BAND_STEP = 3
 
 # Scan
 # The top's flops are swapped and stitched once global placement has placed them.
@@ -93,6 +101,11 @@ export MAX_ROUTING_LAYER     = M7
 # BUFx2 pads even out the tile pins and then hold the top's registers behind the tiles' insertion delay.
 # The scan enable flop is clocked 240 ps before the eight chain-end latches on scan_ph3, which puts it
 # 213 ps from the mean of the nine, inside the 250 ps (5% of the phase period) allowed for port registers.
+# The grant registers are clocked at least 15 ps behind the core tree for the tile-to-grant stage. Their
+# leaves already sit about 35 ps behind it, and up to 50 ps on the routed wires, which sign-off lists as
+# an offset from the port registers' mean. The tiles' clock runs and the grant returns of the farthest
+# tile row get double width and spacing. The routed-layout repair evens out the tile pins, the late
+# trees and the scan enable flop's lead again on the extracted wires.
 export TOP_CLOCK_FOOT_RISE    = 2.0
 export TOP_CLOCK_BUFFER       = BUFx12f_ASAP7_75t_L
 export TOP_CLOCK_STAGE        = 120.0
@@ -101,6 +114,8 @@ export TOP_CLOCK_PAD_CELL     = BUFx2_ASAP7_75t_R
 export TOP_CLOCK_STEP         = 12.0
 export TOP_CLOCK_LEAD         = 20.0
 export TOP_SCAN_ENABLE_LEAD   = 240.0
+export TOP_GRANT_CLOCK_DELAY  = 15.0
+export TOP_GRANT_WIDE_ROWS    = 1
 export CTS_BUF_LIST           = BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R
 export CTS_CLUSTER_SIZE       = 24
 export CTS_CLUSTER_DIAMETER   = 12
@@ -122,6 +137,9 @@ export POST_GLOBAL_ROUTE_TCL   = $(TOP_SCRIPTS)/top_grt_repair.tcl
 # typical corner too, since sign-off checks hold there as well.
 export TOP_ECO_MODE ?= flow
 export TOP_ECO_SDC  ?= $(TOP_ROOT)/constraints/hornby_xbr_$(TOP_ECO_MODE).sdc
+export TOP_ECO_SPEF ?= $(RESULTS_DIR)/5_route.spef
+export TOP_CREDIT_HOLD_MARGIN = 15
+export TOP_LAST_PHASE_LOCKUP_DELAY = 30
 
 # Final GDS
 # The tile's own GDS is merged in for its eight copies. The flow's own drop analysis is left out, because

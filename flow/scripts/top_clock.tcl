@@ -245,6 +245,26 @@ foreach corner {slow fast} {
     [tcl::mathfunc::min {*}$arrivals] $latest($corner)]
 }
 
+# Widen the tiles' clock runs
+# Each run up the spine lies beside hundreds of broadcast trunks. Double width and spacing keep its
+# delay near the estimate above, which counts no coupling, and keep the far tiles from falling behind.
+create_ndr -name spine_clock -width {M2:M7 *2} -spacing {M2:M7 *2}
+set ::top_clock_nets {}
+set widened 0
+foreach tile $tiles {
+  set net [[[$block findInst $tile] findITerm clk] getNet]
+  while {$net ne "NULL" && [set driver [net_driver $net]] ne "NULL"} {
+    assign_ndr -ndr spine_clock -net [$net getName]
+    incr widened
+    if {![regexp {^BUF} [[$driver getMaster] getName]]} {
+      break
+    }
+    lappend ::top_clock_nets [$net getName]
+    set net [[input_iterm $driver] getNet]
+  }
+}
+puts "Clock: $widened nets of the tiles' clock runs widened"
+
 # Delay the late trees behind the tiles' insertion delay
 # The tiles' registers sit their insertion delay behind the clock pin, so the top's registers are clocked
 # that much after the latest pin, less TOP_CLOCK_LEAD, which gives the ingress stage some of the grant
@@ -280,6 +300,48 @@ foreach root $late_roots {
   }
   puts [format "Clock: tree of %s at a mean of %.1f ps, %.1f ps a pad" [$driver getName] $after $delay]
 }
+
+# Clock the grant registers behind the rest of the core tree
+# The tile-to-grant stage runs the length of the spine from the far tiles' late registers, so the grant
+# registers, found as the drivers of gnt_valid, take TOP_GRANT_CLOCK_DELAY of useful skew. That keeps
+# them inside the port skew allowed on clk and inside the tiles' spread of latency.
+set grant_groups {}
+foreach pin [get_fanin -to [get_ports gnt_valid*] -startpoints_only] {
+  if {![get_property $pin is_port]} {
+    dict lappend grant_groups [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+  }
+}
+set grant_pins [concat {*}[dict values $grant_groups]]
+set aim [expr {[mean [top_latencies clk slow]] + $::env(TOP_GRANT_CLOCK_DELAY)}]
+dict for {net pins} $grant_groups {
+  set inst [$block findInst [get_full_name [get_cells -of_objects [get_pins [lindex $pins 0]]]]]
+  lassign [$inst getLocation] x y
+  set grant_place($net) [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set grant_front($net) $pins
+  set grant_latency($net) [mean [lmap pin $pins {clock_arrival $pin clk slow}]]
+  set grant_step($net) 0.0
+}
+for {set round 1} {$round <= 10} {incr round} {
+  set padded {}
+  dict for {net pins} $grant_groups {
+    if {$aim - $grant_latency($net) > $grant_step($net) / 2} {
+      set pad [clock_buffer $pad_cell $grant_front($net) grant_clock_pad {*}$grant_place($net)]
+      set grant_front($net) [get_full_name [input_pin [$block findInst [get_full_name $pad]]]]
+      lappend padded $net
+    }
+  }
+  estimate_parasitics -placement
+  foreach net $padded {
+    set latency [mean [lmap pin [dict get $grant_groups $net] {clock_arrival $pin clk slow}]]
+    set grant_step($net) [expr {$latency - $grant_latency($net)}]
+    set grant_latency($net) $latency
+  }
+  if {![llength $padded]} {
+    break
+  }
+}
+puts [format "Clock: %d grant registers on %d nets at a mean of %.1f ps, aimed at %.1f" [llength $grant_pins] \
+  [dict size $grant_groups] [mean [lmap pin $grant_pins {clock_arrival $pin clk slow}]] $aim]
 
 # Clock the scan enable flop near the other port registers of its phase
 # The flop samples the scan_en pin on scan_ph3, whose other port registers are the lockup latches at the
@@ -329,9 +391,11 @@ foreach driver $phase_drivers {
   }
 }
 
-# Keep the hand-built cells through repair, and legalize them
+# Keep the hand-built cells and the tiles' clock runs through repair, and legalize them
 # The repairs would otherwise size the pads away or rebuffer the spine's clock, and undo the balance.
+# The net at each multiplexer stays free, so that pads can still go in front of the runs.
 set_dont_touch $::top_clock_cells
+set_dont_touch [get_nets $::top_clock_nets]
 detailed_placement
 estimate_parasitics -placement
 puts "Clock: [llength $::top_clock_cells] cells built by hand"

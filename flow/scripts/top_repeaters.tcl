@@ -188,33 +188,63 @@ dict for {name pins} $broadcast {
 }
 set nets [lsort -integer -index 0 $nets]
 
-# Give each bit a column of the spine, with its trunk repeaters in a band at the foot of each row
+# Give each bit a column of the spine, with its trunk repeaters in a band of each row
 set band_rows $::env(TOP_REPEATER_BAND_ROWS)
 set columns [expr {([llength $nets] + $band_rows - 1) / $band_rows}]
 set pitch [expr {($spine_x2 - $spine_x1 - [$trunk_master getWidth]) / $columns}]
 
+# Raise each column's bands to just below the lowest tile pin of its bits
+# Bands at the foot of every row drew 11 mA a supply from 75 x 6.5 um and set the spine's worst drop.
+# A column's bits come from neighbouring ports, whose pins lie close together on the tile edge, so the
+# raised bands spread over the row's height, and each bit's trunk and stub still run one way, north.
+set index 0
+foreach entry $nets {
+  set column [expr {$index / $band_rows}]
+  foreach pin [lindex $entry 2] {
+    lassign $pin row iterm
+    set height [expr {[lindex [term_center $iterm] 1] - $row_y($row)}]
+    if {![info exists column_pin($column)] || $height < $column_pin($column)} {
+      set column_pin($column) $height
+    }
+  }
+  incr index
+}
+
+# Keep every band 12 rows above the row's foot, clear of the wires that turn into the tiles' lowest pins
+set band_step $::env(TOP_REPEATER_BAND_STEP)
+set band_height [expr {($band_rows * $band_step + 1) * $site_height}]
+for {set column 0} {$column < $columns} {incr column} {
+  set band_base($column) [expr {max(12 * $site_height, $column_pin($column) - $band_height)}]
+}
+
 # Run each bit's trunk north through one repeater a row
 # The trunk repeater of a row drives the next one and a stub repeater level with the row's two pins, so the
-# stubs to the tiles stay off the trunk.
+# stubs to the tiles stay off the trunk. Neighbouring columns are set a row apart, and a column's stubs are
+# spread from it towards the middle of the spine, so that the thin rails of a row never carry several
+# repeaters side by side. A stub nearer the middle lengthens only the path to the nearer of its two pins,
+# and never beyond the path to the farther one.
+set middle [expr {($spine_x1 + $spine_x2 - [$stub_master getWidth]) / 2.0}]
 set ::spine_outputs {}
 set index 0
 foreach entry $nets {
   lassign $entry driver_x net pins
-  set x [expr {$spine_x1 + ($index / $band_rows) * $pitch}]
+  set column [expr {$index / $band_rows}]
   set slot [expr {$index % $band_rows}]
+  set x [expr {$spine_x1 + $column * $pitch}]
+  set offset [expr {$band_base($column) + ($slot * $band_step + 1 + $column % $band_step) * $site_height}]
+  set stub_x [expr {$x + ($middle - $x) * ($slot + 0.5) / $band_rows}]
   set row_pins {}
   foreach pin $pins {
     dict lappend row_pins [lindex $pin 0] [lindex $pin 1]
   }
   set feed $net
   foreach row [lsort -integer [dict keys $row_pins]] {
-    set feed [add_repeater $trunk_master "spine_trunk${index}_row$row" $feed $x \
-      [expr {$row_y($row) + ($slot + 1) * $site_height}]]
+    set feed [add_repeater $trunk_master "spine_trunk${index}_row$row" $feed $x [expr {$row_y($row) + $offset}]]
     set pin_y 0
     foreach iterm [dict get $row_pins $row] {
       set pin_y [expr {max($pin_y, [lindex [term_center $iterm] 1])}]
     }
-    set stub [add_repeater $stub_master "spine_stub${index}_row$row" $feed $x $pin_y]
+    set stub [add_repeater $stub_master "spine_stub${index}_row$row" $feed $stub_x $pin_y]
     foreach iterm [dict get $row_pins $row] {
       $iterm disconnect
       $iterm connect $stub

@@ -76,8 +76,7 @@ proc clock_source {net} {
   return unclocked
 }
 
-# Sort the scan flops by clock tree, register domain first
-# The register domain goes first so that the last top segment shares the core clock with the lockup at its end.
+# Sort the scan flops by clock tree
 set segments {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SI] eq "NULL" || [$inst findITerm SE] eq "NULL"} {
@@ -89,7 +88,8 @@ foreach inst [$block getInsts] {
 }
 set segment_order [lsort [dict keys $segments]]
 set register_segments [lsearch -all -inline -glob $segment_order *register*]
-set segment_order [concat $register_segments [lsearch -all -inline -not -glob $segment_order *register*]]
+set core_segments [lsearch -all -inline -not -glob $segment_order *register*]
+set segment_order [concat $core_segments $register_segments]
 foreach source $segment_order {
   puts "Scan: segment $source, [llength [dict get $segments $source]] flops"
 }
@@ -128,28 +128,52 @@ foreach source $segment_order {
     }
     set slab [slab_order [lrange $flops $start [expr {$start + $size - 1}]]]
     incr start $size
-
-    # Keep a synchronizer's first stage off the end of a segment
-    # Its output would otherwise reach a lockup on another clock tree, which crossing checks refuse.
-    set last [expr {[llength $slab] - 1}]
-    set swap $last
-    while {$swap >= 0 && [string match *.meta* [lindex $slab $swap 0]]} {
-      incr swap -1
-    }
-    if {$swap < 0} {
-      utl::error FLW 942 "Chain $chain has only synchronizer first stages in $source"
-    }
-    if {$swap != $last} {
-      set held [lindex $slab $last]
-      lset slab $last [lindex $slab $swap]
-      lset slab $swap $held
-    }
     lset chains $chain [concat [lindex $chains $chain] [list [list $source $slab]]]
   }
   set next_extra [expr {($next_extra + $extra) % $chain_count}]
 }
 
-# Stitch chain k from scan_in[k] through the register and core segments to the top lockup
+# Keep a synchronizer's first stage off the end of a part
+# Its output would otherwise reach a lockup on another clock tree, which crossing checks refuse.
+proc end_off_synchronizer {part chain source} {
+  set last [expr {[llength $part] - 1}]
+  set swap $last
+  while {$swap >= 0 && [string match *.meta* [lindex $part $swap 0]]} {
+    incr swap -1
+  }
+  if {$swap < 0} {
+    utl::error FLW 942 "Chain $chain has only synchronizer first stages in a part of $source"
+  }
+  if {$swap != $last} {
+    set held [lindex $part $last]
+    lset part $last [lindex $part $swap]
+    lset part $swap $held
+  }
+  return $part
+}
+
+# Put the register domain between two halves of the core domain
+# scan_in then reaches a core flop, which its budget on clk can meet, and the last top flop shares the
+# core clock with the lockup latch ahead of the tiles. Each chain keeps the flops that it was dealt.
+set stitch_order {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set first {}
+  set middle {}
+  set last {}
+  foreach segment [lindex $chains $chain] {
+    lassign $segment source slab
+    if {$source in $register_segments} {
+      lappend middle [list $source [end_off_synchronizer $slab $chain $source]]
+      continue
+    }
+    set half [expr {([llength $slab] + 1) / 2}]
+    lappend first [list $source [end_off_synchronizer [lrange $slab 0 [expr {$half - 1}]] $chain $source]]
+    lappend last [list $source [end_off_synchronizer [lrange $slab $half end] $chain $source]]
+  }
+  lappend stitch_order [concat $first $middle $last]
+}
+
+# Stitch chain k from scan_in[k] through its parts to the top lockup
 # The lockup's input net is the one that scan_in[k] drives, through its port buffer.
 set lockup_master [$db findMaster $::env(SCAN_LOCKUP_CELL)]
 set top_chains {}
@@ -167,8 +191,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set segment_list {}
   set position 0
   set last_inst ""
-  foreach segment [lindex $chains $chain] {
+  foreach segment [lindex $stitch_order $chain] {
     lassign $segment source slab
+    if {![llength $slab]} {
+      continue
+    }
 
     # Hold the bit on the launching clock where the chain leaves one clock tree for another
     if {$last_inst ne ""} {
