@@ -118,7 +118,9 @@ check-flat-timing-bad:
 	$(call expect_failure,flat_timing_bad,flat_hold,$(CASE) FLAT_REPORT=$(CHECKS_WORK)/cases/flat_timing_bad.rpt $(FLAT))
 
 # Static drop maps of both levels in both power cases
-IR_RUNS ?= $(foreach level,hornby_xbr xbr_tile,$(foreach case,func shiftcycle,$(CHECKS_ROOT)/build/signoff/$(level)-$(case)))
+# The top's shift map is drawn from check-shift-ir's bounded estimate, since its sign-off shift runs lack the tiles' power.
+IR_RUNS ?= $(CHECKS_ROOT)/build/signoff/hornby_xbr-func $(CHECKS_WORK)/hornby_xbr-shiftbound \
+  $(foreach case,func shiftcycle,$(CHECKS_ROOT)/build/signoff/xbr_tile-$(case))
 
 IR_MAP = $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/ir_map.py
 
@@ -131,11 +133,25 @@ ir-maps-bad:
 # Busiest stagger window of shift, bounded from the whole shift cycle's run
 .PHONY: check-shift-ir check-shift-ir-bad
 
+# The top's sign-off shift runs see the tiles' Liberty power only, because a tile's window power cannot be
+# measured there. The top is therefore solved by the flow's estimate, each tile at four times its shift-cycle
+# power and the top's own cells at their functional power, which is far above their power in shift.
+SHIFT_IR_TOP_REPORTS = $(CHECKS_ROOT)/build/flow/hornby_xbr/reports/asap7/hornby_xbr/base/ir_6_final
+
 check-shift-ir:
-	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_shift_window_ir.py $(CHECKS_ROOT)/build/signoff/xbr_tile-shiftcycle/report.json --limit-pct 0.6
-	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_shift_window_ir.py $(CHECKS_ROOT)/build/signoff/hornby_xbr-shiftcycle/report.json --limit-pct 1.8
+	@mkdir -p $(CHECKS_WORK)
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_shift_window_ir.py $(CHECKS_ROOT)/build/signoff/xbr_tile-shiftcycle/report.json \
+	  --limit-pct 0.6 --bound-json $(CHECKS_WORK)/tile_shift_bound.json
+	$(MAKE) -f $(CHECKS_ROOT)/flow/top.mk flow-top-ir TOP_IR_STAGE=6_final TOP_IR_TILE_REPORT=$(CHECKS_WORK)/tile_shift_bound.json
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_shift_window_ir.py --limit-pct 1.8 \
+	  --estimate $(SHIFT_IR_TOP_REPORTS)/VDD.log $(SHIFT_IR_TOP_REPORTS)/VSS.log
+	mkdir -p $(CHECKS_WORK)/hornby_xbr-shiftbound/ir
+	cp $(SHIFT_IR_TOP_REPORTS)/VDD.voltage.csv $(SHIFT_IR_TOP_REPORTS)/VSS.voltage.csv $(CHECKS_WORK)/hornby_xbr-shiftbound/ir/
 
 check-shift-ir-bad:
 	@if $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_shift_window_ir.py $(CHECKS_ROOT)/tests/cases/shift_ir_bad/report.json --limit-pct 0.6; then \
 	  echo "check-shift-ir-bad: the check passed a window over its limit"; exit 1; fi
+	@if $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_shift_window_ir.py --limit-pct 1.8 \
+	  --estimate $(CHECKS_ROOT)/tests/cases/shift_ir_bad/estimate.log; then \
+	  echo "check-shift-ir-bad: the check passed an estimate over its limit"; exit 1; fi
 	@echo "check-shift-ir-bad: failed as it should"

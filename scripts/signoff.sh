@@ -49,8 +49,8 @@ step skew make check-skew
 step flat_timing make check-flat-timing
 step utilization make check-utilization
 step slvt make check-slvt
-step ir_maps make ir-maps
 step shift_window_ir make check-shift-ir
+step ir_maps make ir-maps
 
 echo "signoff: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
