@@ -40,7 +40,22 @@ Each tile has a 12 x 12 um keep-out at its spine-side north corner for one
 process and voltage monitor, eight in all. The keep-outs hold no cells and no
 tile metal. The monitors are not part of the block's netlist. Each keep-out
 lies at the north-east corner of a west tile and at the north-west corner of
-an east tile, and its die coordinates are pending the top's floorplan run.
+an east tile. The tiles stand at these places on the 196.722 x 618.840 um die,
+each 56.592 x 138.240 um, with the east column mirrored about its vertical
+axis:
+
+=========== ===================== ===================
+Tile        Lower-left corner      Spine-side edge
+=========== ===================== ===================
+``u_tile0`` (4.320, 49.728)        east, x = 60.912
+``u_tile1`` (4.320, 192.192)       east, x = 60.912
+``u_tile2`` (4.320, 334.848)       east, x = 60.912
+``u_tile3`` (4.320, 477.312)       east, x = 60.912
+``u_tile4`` (135.810, 49.728)      west, x = 135.810
+``u_tile5`` (135.810, 192.192)     west, x = 135.810
+``u_tile6`` (135.810, 334.848)     west, x = 135.810
+``u_tile7`` (135.810, 477.312)     west, x = 135.810
+=========== ===================== ===================
 
 Clocks
 ======
@@ -118,8 +133,7 @@ cycle of its pulse. Full rate needs::
 
     L <= 13 + FIFO_DEPTH
 
-which is 17 cycles at the smallest depth of 4. The chosen ``FIFO_DEPTH`` is
-pending the first synthesis run, and until then you should assume 17 cycles.
+which is 29 cycles at the chosen ``FIFO_DEPTH`` of 16.
 A slower output queue lowers only its own output's rate. A credit pulse that
 would lift an output above 32 credits is dropped and sets that output's bit in
 ``OUTPUT_ERROR``.
@@ -141,10 +155,10 @@ The block has eight top-level scan chains, ``scan_in[k]`` to
 ``scan_out[k]``. Chain ``k`` passes the top's own chain ``k`` and then tile
 chain ``k`` of tiles 0, 6, 1, 7, 2, 4, 3 and 5, with a lockup latch after each
 segment. A round of four ``scan_clk`` edges moves every chain by one bit. Each
-top-level chain holds about 4,470 flops, so a full load takes about 22 us. The
-exact lengths, the order of the segments and the inversions that the ASAP7
+top-level chain holds 5,627 or 5,628 flops, so a full load takes about 28 us.
+The exact lengths, the order of the segments and the inversions that the ASAP7
 scan flops bring (they have only an inverted output) are in the chain
-definitions, which are pending the stitched layout.
+definitions, ``hornby_xbr_chains.txt`` and ``xbr_tile_chains.txt``.
 
 Your test program must follow the entry and exit sequence in the interface
 specification, section Scan mode. The first round after entry captures, and
@@ -154,13 +168,20 @@ Power
 =====
 
 The block has one supply pair, VDD and VSS, at 0.63 V at the slow corner. Its
-grid reaches M9, and VDD and VSS bumps alternate on a 45 um array over it. The
-chip's bumps must land on that array, about 30 for each rail over the block.
+grid reaches M9, and VDD and VSS bumps alternate on a 45 um array over it, in
+5 columns and 14 rows with 35 bumps for each supply. The columns are centred
+on the die (x = 8.361 + 45 n um) and the rows set half a pitch off its centre
+(y = 16.92 + 45 n um, VDD where column and row add to an even number). Each
+bump lands on a 16 um pad, and the chip's bumps must land on those pads.
+``power_sources.toml`` beside the top's layout lists the feed points.
 
 The static drop is held to 1.8% at the top and 0.6% in each tile at the
-measured power, which gives 3% at 1.25 times that power. Both the functional
-case (sustained permutation traffic) and the busiest shift window meet the
-same figures. The power of each case and the IR maps are pending their runs.
+measured power, which gives 3% at 1.25 times that power. The functional case
+(sustained permutation traffic) reads 1.56% on VDD and 1.78% on VSS at the
+top and 0.334% in the tile. The busiest shift window cannot be measured by the
+sign-off command, which takes power over whole cycles only. It is bounded from
+the whole 5 ns shift cycle, 0.309% in the tile. The maps in
+``doc/images/ir/`` are drawn by ``make ir-maps`` from those runs.
 
 Views
 =====
@@ -182,7 +203,8 @@ SPEF                ``hornby_xbr.spef``                ``xbr_tile.spef``
 SDC                 ``hornby_xbr_func.sdc``,           ``xbr_tile_func.sdc``,
                     ``hornby_xbr_shift.sdc``           ``xbr_tile_shift.sdc``
 chain definitions   ``hornby_xbr_chains.txt``          ``xbr_tile_chains.txt``
-IR maps             ``make ir-maps``                   ``make ir-maps``
+IR maps             ``doc/images/ir/``,                ``doc/images/ir/``,
+                    ``make ir-maps``                   ``make ir-maps``
 =================== ================================= ==================================
 
 ASAP7 has one set of extraction rules, so one SPEF serves every corner. The

@@ -520,15 +520,18 @@ location and balanced within one flop, and the top has eight. Top-level chain
 chain ``k`` of tiles 0, 6, 1, 7, 2, 4, 3 and 5 to ``scan_out[k]``, so the
 phases are visited in the order in which they fire. A lockup latch (DLLx1,
 transparent while its launching clock is low) follows the top's chain and
-each tile's chain. The flow stitches the register block's flops and the top's
-core flops into separate segments of each top chain with a lockup latch
-between them, since the two hang on different clock trees in shift too.
-``scan_out`` is gated by ``scan_mode``.
+each tile's chain. Each top chain has three segments: half of its core flops,
+the register block's flops, then the other half of its core flops, with a
+lockup latch at each change, since the two domains hang on different clock
+trees in shift too. ``scan_in`` therefore meets a core flop, whose path is
+timed within ``clk``, and the chain leaves the top on the core clock of its
+last lockup latch. ``scan_out`` is gated by ``scan_mode``.
 
-With about 4,200 flops a tile and 2,100 in the top, a tile chain holds about
-525 flops and a top-level chain about 4,470. At one bit per 5 ns round, a full
-load takes about 22 us. The chain definitions come from the flow and are
-pending its first stitched run.
+With 5,360 scan flops a tile and 2,139 in the top, a tile chain holds 670
+flops, a top chain 267 or 268, and a top-level chain 5,627 or 5,628. At one bit
+per 5 ns round, a full load takes about 28 us. The flow writes the chain
+definitions beside each level's layout (``xbr_tile_chains.txt`` and
+``hornby_xbr_chains.txt``), and ``make views`` copies them to the hand-off.
 
 In ``func`` case analysis holds ``scan_mode`` and ``scan_en`` at 0. In
 ``shift`` ``scan_mode`` is held at 1 and ``scan_en`` is a timed input, so the
@@ -604,9 +607,124 @@ from the sustained permutation run with random payload, and the shift power
 from the busiest 1.25 ns window between phase edges of a random-pattern shift
 simulation. Both figures are pending their runs.
 
-VDD and VSS bumps alternate on a 45 um array. Over 190 x 670 um that gives
-about 4 x 15 sites, 30 for each rail, which are given to sign-off as supply
-sources on M9.
+Bumps
+-----
+
+VDD and VSS bumps alternate on a 45 um array. On the 196.7 x 618.8 um die the
+array has 5 columns and 14 rows, 35 bumps for each supply. The columns are
+centred on the die. The rows are set half a pitch off its centre, which leaves
+17 um at the north and south edges instead of 39 um and gains a row. Each bump
+lands on a 16 um square pad, which leaves 29 um between pads.
+
+Sign-off feeds a supply at every crossing of its own M8 and M9 straps under its
+pads, 315 points for VDD and 352 for VSS. The grid script writes these points
+after it builds the grid, and the sign-off configuration holds the same list.
+A single point a bump reads far too much drop, because M9 has 0.4 ohm a square
+in sign-off. With one point a bump, each VSS point sat 2 um beside its own M8
+strap, the solver joined it to M9 on one side only, and its current ran about
+12 um along M9 to the next strap. That put about 20 mV on every VSS node.
+
+Grid
+----
+
+The top's grid runs from the bumps to the tiles' M6 supply pins and to the
+rails of its own cells. Sizes are in um.
+
+===== ========== ====== ======= ================ ============================
+Layer Direction  Width  Spacing Pitch per supply Extent
+===== ========== ====== ======= ================ ============================
+M9    vertical   1.6    1.0     5.2              die
+M8    horizontal 1.6    1.0     5.2              die
+M7    vertical   0.544  0.48    10.8             die, tiles included
+M6    horizontal 0.288  0.096   5.4              top's own area
+M5    vertical   0.12   0.072   5.4              top's own area, spine
+M2    rails      0.018          0.54             rows
+M1    rails      0.018          0.54             rows
+===== ========== ====== ======= ================ ============================
+
+M8 and M9 carry straps of the two supplies in turn. The 1.0 um between them is
+the rule deck's spacing for metal wider than 1 um, and 1.6 um straps have
+passed its checks, so each layer gives 31% of its area to each supply. Because
+sign-off takes the same 0.4 ohm a square on M7, M8 and M9, the mesh needs that
+much metal. A first grid with one 1.6 um strap of each supply every 45 um on
+M9 dropped about 20 mV along each strap between its bumps, 90 um apart. Every
+16 um pad covers three or four straps of its own supply in each direction.
+
+The tiles take their supply from the M7 straps through their M6 pins. Vias
+between M6 and M7 use a cut pitch of 0.078 um and those between M8 and M9 one
+of 0.114 um, which keeps the via arrays at the deck's spacing.
+
+The spine repeaters draw most of the top's own power (40.6 mW of 53.7 mW in
+the workload), so their placement is part of the grid's design. Each column of
+24 trunk repeaters stands, in every tile row, just below the lowest tile pin
+of its bits, with its repeaters three rows apart and a row off those of the
+next column. A column's bits come from neighbouring ports, whose pins lie close
+together on the tile edge, so the bands rise across the spine over the row's
+height. Each bit's stub repeater lies level with its pins, between its column
+and the middle of the spine. That lengthens only the path to the nearer of its
+two pins, and never beyond the path to the farther one. Placed at the foot of
+every row, the trunk repeaters drew about 11 mA a supply from 75 x 6.5 um and
+dropped up to 45 mV there. The rails limit how many repeaters may stand side
+by side in one row: 60 uA on 2 um of M1 and M2 rail between via stacks drops
+3 mV.
+
+M5 and M6 straps take the current of the repeaters, the clock tree and the
+south strip up from the rails. M5 and M6 run every 5.4 um in the top's own
+area, and the spine's M5 pairs are set so that the outermost lie 2.3 um from
+the tile edges. The rails carry each cell's current to the nearest via stack,
+at most 2.7 um away. The foot of the clock tree, a row of large clock buffers
+across the spine's mouth, is the most loaded place of the top's own grid. M5
+every 2.7 um over the spine lowers its drop further (run P6, variant g6) but
+was not part of the layout that was signed off, because that layout's
+placement moved ``scan_in`` paths out of their budget.
+
+Drop budget
+-----------
+
+At the workload's 153.8 mW each supply carries 244 mA, 7.0 mA a bump. A bump
+serves about 3,480 um2 of the die, a circle of radius 33 um. The mesh gives
+0.40 / 0.31 = 1.3 ohm a square in each direction, and a 16 um pad acts as a
+circle of radius 9 um. Spreading from the pad to the edge of its area drops::
+
+    I R / (2 pi) x (ln(33 / 9) - (1 - 9^2 / 33^2) / 2)
+      = 7.0 mA x 1.3 ohm / 6.28 x 0.84 = 1.2 mV
+
+The 11.3 mV of the top are shared along two paths, one to the tiles' supply
+pins and one to the rails of the top's own cells. Their drops do not add,
+since each path ends at its own loads.
+
+============================================== ========== ==========
+Part                                           Tile pins  Top cells
+============================================== ========== ==========
+bumps, pads and the M8 and M9 mesh             2.0 mV     2.0 mV
+M7 and its vias down to the tiles' M6 pins     3.0 mV
+M7 down through M6, M5, via stacks and rails              6.0 mV
+margin                                         6.3 mV     3.3 mV
+limit at the workload's power                  11.3 mV    11.3 mV
+============================================== ========== ==========
+
+You can judge a grid at placement with ``make -f flow/top.mk flow-top-ir``.
+It solves the placed layout with sign-off's resistances and feed points and
+with the instance power of a sign-off power run, in which cells that the run
+did not see take their master's mean power. Sign-off then measures the routed
+top, whose clock tree and repair add about 13 mW and whose cells have moved.
+
+Measured drop
+-------------
+
+=============================================== ========= ========= =========
+Run                                             Power     VDD       VSS
+=============================================== ========= ========= =========
+sign-off on the routed top (P8)                 153.4 mW  9.8 mV    11.2 mV
+sign-off with M5 every 2.7 um over the spine    153.8 mW  7.3 mV    6.0 mV
+(P6, variant g6, not signed off)
+=============================================== ========= ========= =========
+
+Sign-off reads 1.56% on VDD and 1.78% on VSS against the 1.8% limit on the
+signed-off layout. The worst nodes lie at the foot of the clock tree, in the
+row of clock buffers across the spine's mouth. The shift case is bounded by
+``make check-shift-ir`` from a run over the whole shift cycle, since the
+sign-off command cannot take a window shorter than a cycle.
 
 Sizing
 ======

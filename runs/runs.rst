@@ -22,4 +22,9 @@ P1     hornby_xbr    global route                -657      -312,000   -10       
 P2     hornby_xbr    global route, run 9         +4.1      0          -          0              -         -
 P3     hornby_xbr    routed, ECO (v2)            -4.9      -          -349 shift 7, cleared      0         -
 P4     hornby_xbr    routed, whole sign-off      -98.7     -831       -51.5      -              0         -
+T9     xbr_tile      shift power case            -         -          -          -              -         -
+P5     hornby_xbr    P4 layout, checks           -364      -          -51.5      -              -         -
+P6     hornby_xbr    grid variants g1 to g6      -         -          -          0 placed       -         -
+P7     hornby_xbr    routed, t1 runs 1 to 8      -1.4      -          -4.3       -              -         -
+P8     hornby_xbr    routed, whole sign-off      -6.8      -26.5      -19.5      0 placed, 34   0         4,987
 ====== ============= =========================== ========= ========== ========== ============== ========= ==========
