@@ -120,7 +120,7 @@ flow-tile-check-bad:
 	  CHECK_CHAINS= $(TILE_CHECK) > $(TILE_BAD)/check.log 2>&1; echo $$? > $(TILE_BAD)/check.status
 	@grep -E "^(PASS|FAIL|CHECK)" $(TILE_BAD)/check.log
 	@test "$$(cat $(TILE_BAD)/check.status)" = 1 || { echo "flow: the check passed a broken layout"; exit 1; }
-	@for item in routing_layers keepout_cells pin_sides chains_connected; do \
+	@for item in routing_layers keepout_cells keepout_metal pin_sides chains_connected; do \
 	  grep -q "^FAIL $$item" $(TILE_BAD)/check.log || { echo "flow: the check missed $$item"; exit 1; }; \
 	done
 	@echo "flow: the check failed the broken layout as it should"

@@ -140,7 +140,9 @@ proc wire_in_keepout {wire} {
   set last ""
   while {[set opcode [$decoder next]] != 12} {
     set box ""
-    if {$opcode <= 3} {
+    if {$opcode == 0} {
+      set last ""
+    } elseif {$opcode <= 3} {
       set last [$decoder getPoint]
     } elseif {$opcode <= 5} {
       set point [lrange [$decoder getPoint] 0 1]

@@ -20,7 +20,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 # Floorplan
 # Scan adds a tenth to the synthesized area. The first routed run grew the scan netlist by 29% more
 # (clock tree, hold buffers and repair), so the core is sized for that.
-export TILE_CELL_GROWTH  = 1.1 1.29
+export TILE_CELL_GROWTH  = 1.1 1.17
 export TILE_UTILIZATION  = 0.50
 export TILE_ASPECT       = 2.5
 export TILE_KEEPOUT      = 12.0

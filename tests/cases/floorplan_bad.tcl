@@ -9,6 +9,17 @@ set flop [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst
 [$block findInst $flop] setLocation [expr {[$die xMax] - 3000}] [expr {[$die yMax] - 3000}]
 puts "case: moved $flop into the keep-out"
 
+# Run a wire through the keep-out
+set tech [[ord::get_db] getTech]
+set net [[$block findBTerm {scan_out[0]}] getNet]
+set encoder [odb::dbWireEncoder]
+$encoder begin [odb::dbWire_create $net]
+$encoder newPath [$tech findLayer M3] ROUTED
+$encoder addPoint [expr {[$die xMax] - 6000}] [expr {[$die yMax] - 20000}]
+$encoder addPoint [expr {[$die xMax] - 6000}] [expr {[$die yMax] - 2000}]
+$encoder end
+puts "case: ran an M3 wire of [$net getName] into the keep-out"
+
 # Move an egress pin to the spine edge
 set bterm [$block findBTerm {egr_data[5]}]
 foreach bpin [$bterm getBPins] {

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Overfilled tile layout for the utilization check
+# Tile layout 3.5 points over the utilization target
 
 import sys
 
@@ -10,7 +10,7 @@ ROW_HEIGHT = 270
 SITE_WIDTH = 54
 KEEPOUT = 12150
 FLOP_WIDTH = 1080
-FILL_SHARE = 0.70
+FILL_SHARE = 0.535
 
 # Lay out rows and the keep-out
 rows = (DIE - 2 * MARGIN) // ROW_HEIGHT
