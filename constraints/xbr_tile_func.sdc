@@ -33,7 +33,14 @@ set core [at_mean_arrival clk]
 # links come the same way.
 set spine_inputs [get_ports {req_* beat_* rst_n out_enable* tile_id* scan_in*}]
 set_input_delay {*}$core -max 570 $spine_inputs
-set_input_delay {*}$core -min 0 $spine_inputs
+
+# Broadcast hold
+# The broadcast leaves the ingress registers and the spine's repeaters no earlier than 68 ps after the
+# mean clock of the nearest tile at FF, in either mode. The minimum keeps 33 ps of that for the top's
+# clock and placement to move, so hold repair no longer pads every broadcast bit in the tile.
+set broadcast [get_ports {req_* beat_*}]
+set_input_delay {*}$core -min 35 $broadcast
+set_input_delay {*}$core -min 0 [get_ports {rst_n out_enable* tile_id* scan_in*}]
 
 # Spine outputs
 # The grants cross the spine back south (450 ps), pass the top's OR of eight tiles (56 ps) and meet the

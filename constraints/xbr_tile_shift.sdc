@@ -30,7 +30,12 @@ set phase [at_mean_arrival clk]
 # previous edge. The scan_en flop on scan_ph3 stands 1250 ps before tiles 0 and 6 in the same way.
 set spine_inputs [get_ports {req_* beat_* rst_n out_enable* tile_id* scan_en}]
 set_input_delay {*}$phase -max 4320 $spine_inputs
-set_input_delay {*}$phase -min 0 $spine_inputs
+
+# Broadcast hold
+# Tiles 0 and 6 share scan_ph0 with the ingress registers, and their broadcast arrives no earlier than
+# 63 ps after their mean clock at FF. The functional minimum of 35 ps holds here too.
+set_input_delay {*}$phase -min 35 [get_ports {req_* beat_*}]
+set_input_delay {*}$phase -min 0 [get_ports {rst_n out_enable* tile_id* scan_en}]
 
 # Chain input
 # The lockup latch ahead of the tile opens 2500 ps after its launching edge, and the latch and the

@@ -224,11 +224,14 @@ height). With the first estimate of 3,600 um2 of synthesized cells::
 The outline is rounded up to whole sites (0.054 um) and rows (0.27 um), which
 gives 61.02 x 152.01 um (1,130 sites by 563 rows) and 49.9% utilization. The
 flow applies the same arithmetic to the measured synthesized area, with the
-growth measured on the routed tile: 1.1 for scan and 1.29 for the tree and
-repair, where the estimate had 1.15, because hold repair added about 3,300
-buffers on the spine inputs. From the 2,561 um2 of the first
-synthesis at depth 16 it gives 56.59 x 138.24 um (an aspect of 1:2.44), and the
-routed tile stands at 48.7% outside the keep-out. Utilization is judged on the routed tile as
+growth measured on the routed tile: 1.1 for scan and 1.17 for the tree and
+repair. Growth was 1.29 while the broadcast inputs had a minimum input delay
+of 0 and hold repair added about 3,300 buffers on them. With the minimums of
+the tile port budgets below, the routed tile holds 3,150 um2 of cells before
+the tree and about 3,290 um2 routed. From the 2,554 um2 of synthesis at
+depth 16 the arithmetic gives a core of 51.84 x 129.60 um and a die of
+54.00 x 131.76 um (7,115 um2, an aspect of 1:2.44), against the
+specification's goal of at most 7,700 um2. Utilization is judged on the routed tile as
 the area of all cells except fill and decap over the core area outside the
 keep-out.
 
@@ -448,6 +451,29 @@ worst pairing, with the launch 1,250 ps ahead of the tile's edge::
 launching edge, with 500 ps for the latch and route. The egress and credit
 ports carry the top's 2.0 ns shift budget. ``tile_id`` is tied at the top, is
 registered at the tile's pin and carries the spine inputs' budget.
+
+The minimum input delays set the tile's hold repair. With a minimum of 0 on
+the broadcast, hold repair padded almost every one of the 1,344 broadcast bits
+and added about 3,300 buffers to each tile, on the edge that is already the
+most crowded. The broadcast cannot arrive that early: it leaves a scan flop in
+the south strip and passes at least one trunk and one stub repeater of the
+spine. The minimum is therefore taken from the top's earliest arrival at FF,
+measured on the routed top of run P8 by ``scripts/spine_min_delay.tcl``, at the
+top's driver of each tile pin and from the mean clock arrival at the tile's
+registers (the tile pin's clock arrival plus the tile's own mean insertion,
+105.7 ps at FF)::
+
+    func,  nearest tiles (u_tile4, u_tile0)    beat_data 68.5 ps, requests 83.4 ps
+    shift, tiles on scan_ph0 (u_tile0, u_tile6) beat_data 63.8 ps
+    minimum input delay of req_* and beat_*   35 ps in both modes
+
+The 28.8 ps left over covers the top's clock and placement moving between
+layouts. A tile on another phase than the ingress registers sees the broadcast
+at least 1,250 ps from its edge in shift, so only tiles 0 and 6 count there.
+``rst_n``, ``out_enable``, ``tile_id`` and ``scan_in`` keep a minimum of 0,
+since they are few and ``out_enable`` and ``rst_n`` arrive 23 to 24 ps after
+the tile's mean clock. Flat timing across the hierarchy at FF, in both modes,
+checks that the top meets these minimums.
 
 Skew
 ----

@@ -39,9 +39,15 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
-# Spine inputs after the top's ingress launch and the spine route
+# Spine inputs after the top's ingress launch and the spine route. The broadcast arrives no earlier than
+# 68 ps after the nearest tile's mean clock at FF, and its minimum keeps 33 ps of that as margin.
 [[timing.port]]
-name = ["req_*", "beat_*", "rst_n", "tile_id", "out_enable", "scan_in"]
+name = ["req_*", "beat_*"]
+modes = ["func"]
+input_ns = [0.035, 0.57]
+
+[[timing.port]]
+name = ["rst_n", "tile_id", "out_enable", "scan_in"]
 modes = ["func"]
 input_ns = [0.0, 0.57]
 
@@ -64,7 +70,12 @@ output_ns = [0.0, 0.425]
 
 # Shift, where the top and the tiles are 1.25 ns apart in phase
 [[timing.port]]
-name = ["req_*", "beat_*", "rst_n", "tile_id", "out_enable", "scan_en"]
+name = ["req_*", "beat_*"]
+modes = ["shift"]
+input_ns = [0.035, 4.32]
+
+[[timing.port]]
+name = ["rst_n", "tile_id", "out_enable", "scan_en"]
 modes = ["shift"]
 input_ns = [0.0, 4.32]
 
