@@ -70,7 +70,8 @@
       "+test=enable +seed=5",
       "+test=ready +seed=6",
       "+test=resets +seed=7",
-      "+test=scan +seed=8"
+      "+test=scan +seed=8",
+      "+test=shift +seed=9"
     ]
   },
   "spec": "doc/plan.rst",

@@ -13,6 +13,11 @@ module xbr_tb;
   localparam int      REG_TIMEOUT   = 400;
   localparam int      MAX_ERRORS    = 20;
 
+  // Shift run
+  localparam int      TILE_PHASE [NUM_TILES] = '{0, 1, 2, 3, 2, 3, 0, 1};
+  localparam int      CAPTURE_ROUNDS = 40;
+  localparam int      SHIFT_ROUNDS   = 24;
+
   // Port traffic modes
   localparam int MODE_OFF         = 0;
   localparam int MODE_PERMUTATION = 1;
@@ -210,6 +215,25 @@ module xbr_tb;
   bit      scan_clk_on;
   int      scan_edges;
   realtime scan_ph0_time;
+  realtime scan_rise_time;
+
+  // What the outputs did in the shift run
+  bit      shift_watch;
+  bit      shift_counting;
+  bit      enable_watch;
+  int      enable_edge;
+  realtime scan_mode_time;
+  int      tile_changes    [NUM_TILES];
+  int      tile_first_edge [NUM_TILES];
+  int      tile_enable_edge[NUM_TILES];
+  realtime tile_offset     [NUM_TILES];
+  int      top_changes;
+  int      shift_grants    [NUM_PORTS];
+  int      shift_beats     [NUM_OUTPUTS];
+  logic [NUM_OUTPUTS-1:0]        egr_valid_seen;
+  logic [NUM_OUTPUTS-1:0]        egr_last_seen;
+  logic [NUM_OUTPUTS*DATA_W-1:0] egr_data_seen;
+  logic [NUM_PORTS+33:0]         top_seen;
 
   // Report a mismatch and stop after many
   function automatic void fail(string text);
@@ -611,6 +635,7 @@ module xbr_tb;
     forever begin
       if (scan_clk_on) begin
         scan_clk = 1'b1;
+        scan_rise_time = $realtime;
         if (scan_edges % 4 == 0) begin
           scan_ph0_time = $realtime;
         end
@@ -620,6 +645,156 @@ module xbr_tb;
         #(SCAN_PERIOD / 2.0);
       end else begin
         #(SCAN_PERIOD);
+      end
+    end
+  end
+
+  // Phase that a scan_clk edge raises, counting from the first edge after scan_mode rose
+  function automatic int edge_phase(int number);
+    return (number - 1) % 4;
+  endfunction
+
+  // Edge that a change belongs to, or 0 when none rose in the last half period
+  function automatic int change_edge();
+    if (scan_edges > 0 && $realtime - scan_rise_time < SCAN_PERIOD / 2.0) begin
+      return scan_edges;
+    end
+    return 0;
+  endfunction
+
+  // Start watching the outputs from their present values
+  function automatic void start_shift_watch();
+    for (int t = 0; t < NUM_TILES; t++) begin
+      tile_changes[t]     = 0;
+      tile_first_edge[t]  = 0;
+      tile_enable_edge[t] = 0;
+      tile_offset[t]      = -1.0;
+    end
+    for (int p = 0; p < port_count; p++) begin
+      shift_grants[p] = 0;
+    end
+    for (int o = 0; o < output_count; o++) begin
+      shift_beats[o] = 0;
+    end
+    top_changes    = 0;
+    egr_valid_seen = egr_valid;
+    egr_last_seen  = egr_last;
+    egr_data_seen  = egr_data;
+    top_seen       = {gnt_valid, req_ready, reg_ack, reg_rdata};
+    shift_counting = 1'b0;
+    enable_watch   = 1'b0;
+    shift_watch    = 1'b1;
+  endfunction
+
+  // Judge a change of any output in shift
+  function automatic void note_shift_change();
+    int number;
+    number = change_edge();
+
+    // Each tile's outputs move only at its own phase
+    for (int t = 0; t < NUM_TILES; t++) begin
+      if (egr_valid[TILE_OUTPUTS*t +: TILE_OUTPUTS] !== egr_valid_seen[TILE_OUTPUTS*t +: TILE_OUTPUTS]
+          || egr_last[TILE_OUTPUTS*t +: TILE_OUTPUTS] !== egr_last_seen[TILE_OUTPUTS*t +: TILE_OUTPUTS]
+          || egr_data[TILE_OUTPUTS*DATA_W*t +: TILE_OUTPUTS*DATA_W]
+             !== egr_data_seen[TILE_OUTPUTS*DATA_W*t +: TILE_OUTPUTS*DATA_W]) begin
+        tile_changes[t]++;
+        if (scan_edges == 0) begin
+          // Raising scan_mode may clock the tiles on scan_ph2 and scan_ph3 once, since those phases idle high
+          if (TILE_PHASE[t] < 2 || $realtime != scan_mode_time) begin
+            fail($sformatf("tile %0d outputs changed at %0.3f ns, before the first scan_clk edge", t, $realtime));
+          end
+        end else if (number == 0 || edge_phase(number) != TILE_PHASE[t]) begin
+          fail($sformatf("tile %0d outputs changed %0.3f ns after scan_clk edge %0d, which raises scan_ph%0d, not its scan_ph%0d",
+                         t, $realtime - scan_rise_time, scan_edges, edge_phase(scan_edges), TILE_PHASE[t]));
+        end else begin
+          if (tile_first_edge[t] == 0) begin
+            tile_first_edge[t] = number;
+          end
+          tile_offset[t] = scan_rise_time - scan_ph0_time;
+        end
+        if (enable_watch && scan_edges < enable_edge) begin
+          fail($sformatf("tile %0d outputs changed at scan_clk edge %0d, before scan_en could reach it at edge %0d",
+                         t, scan_edges, enable_edge + TILE_PHASE[t]));
+        end else if (enable_watch && tile_enable_edge[t] == 0) begin
+          tile_enable_edge[t] = number;
+        end
+      end
+    end
+    egr_valid_seen = egr_valid;
+    egr_last_seen  = egr_last;
+    egr_data_seen  = egr_data;
+
+    // The top's outputs move only at scan_ph0
+    if ({gnt_valid, req_ready, reg_ack, reg_rdata} !== top_seen) begin
+      top_changes++;
+      if (number == 0 || edge_phase(number) != 0) begin
+        fail($sformatf("top outputs changed at %0.3f ns, scan_clk edge %0d, off scan_ph0", $realtime, scan_edges));
+      end
+      if (enable_watch && scan_edges < enable_edge) begin
+        fail($sformatf("top outputs changed at scan_clk edge %0d, before scan_en could reach them at edge %0d",
+                       scan_edges, enable_edge));
+      end
+      top_seen = {gnt_valid, req_ready, reg_ack, reg_rdata};
+    end
+
+    // Every chain ends in tile 5, whose RTL ties scan_out low, so the last lockup latch passes 0
+    if (scan_out !== 8'h00) begin
+      fail($sformatf("scan_out is %b in shift at %0.3f ns", scan_out, $realtime));
+    end
+  endfunction
+
+  always @(egr_valid or egr_last or egr_data or gnt_valid or req_ready or reg_ack or reg_rdata or scan_out) begin
+    if (shift_watch) begin
+      note_shift_change();
+    end
+  end
+
+  // Count grants and beats between edges, at the phase that launched them
+  function automatic void sample_shift();
+    int phase;
+    phase = edge_phase(scan_edges);
+
+    // scan_out is read at E1, as the tester reads it
+    if (phase == 0 && scan_out !== 8'h00) begin
+      fail($sformatf("scan_out is %b at scan_clk edge %0d", scan_out, scan_edges));
+    end
+    if (!shift_counting) begin
+      return;
+    end
+
+    if (phase == 0) begin
+      for (int p = 0; p < port_count; p++) begin
+        if (gnt_valid[p] === 1'b1) begin
+          shift_grants[p]++;
+        end else if (gnt_valid[p] !== 1'b0) begin
+          fail($sformatf("gnt_valid[%0d] unknown at scan_clk edge %0d", p, scan_edges));
+        end
+      end
+    end
+
+    // No port presents a beat in shift, so each beat leaves as zeros
+    for (int o = 0; o < output_count; o++) begin
+      if (TILE_PHASE[o / TILE_OUTPUTS] == phase) begin
+        if (egr_valid[o] === 1'b1) begin
+          shift_beats[o]++;
+          if (egr_data[DATA_W*o +: DATA_W] !== '0) begin
+            fail($sformatf("output %0d beat %0d in shift is %h, not a missing beat's zeros", o, shift_beats[o],
+                           egr_data[DATA_W*o +: DATA_W]));
+          end
+        end else if (egr_valid[o] !== 1'b0) begin
+          fail($sformatf("egr_valid[%0d] unknown at scan_clk edge %0d", o, scan_edges));
+        end
+      end
+    end
+  endfunction
+
+  initial begin
+    @(bench_started);
+    forever begin
+      @(posedge scan_clk);
+      #(SCAN_PERIOD / 4.0);
+      if (shift_watch) begin
+        sample_shift();
       end
     end
   end
@@ -1444,6 +1619,134 @@ module xbr_tb;
     check_idle();
   endtask
 
+  // Shift clocking, scan enable and chain ends, seen at the ports
+  task automatic test_shift();
+    int rotation;
+    int stop_edge;
+    start_up();
+    set_all_ports(MODE_PERMUTATION, 100);
+    traffic_on = 1'b1;
+    cycles(200);
+    drain();
+    check_idle();
+
+    // Stop both clocks low and quiet the ports
+    $display("shift: core and register clocks stopped, port inputs low");
+    judging     = 1'b0;
+    reg_judging = 1'b0;
+    clk_on      = 1'b0;
+    #(20.0);
+    reg_clk_on = 1'b0;
+    req_valid  = '0;
+    req_dest   = '0;
+    req_class  = '0;
+    beat_valid = '0;
+    beat_data  = '0;
+    beat_last  = '0;
+    crd_return = '0;
+    #(20.0);
+
+    // Raise scan_mode with scan_clk low
+    start_shift_watch();
+    scan_edges     = 0;
+    scan_mode_time = $realtime;
+    scan_mode      = 1'b1;
+    #(10.0);
+    if (scan_out !== 8'h00) begin
+      fail($sformatf("scan_out is %b once scan_mode is high", scan_out));
+    end
+
+    // Present one request a port, rotated so that every output takes one cell, for the first edge only
+    rotation = $urandom_range(NUM_OUTPUTS - 1, 1);
+    for (int p = 0; p < port_count; p++) begin
+      present_request(p, (p + rotation) % NUM_OUTPUTS, int'($urandom_range(NUM_CLASSES - 1, 0)));
+    end
+    $display("shift: scan_clk at %0.2f ns, capture rounds, port p requests output p + %0d", SCAN_PERIOD, rotation);
+    shift_counting = 1'b1;
+    scan_clk_on    = 1'b1;
+    wait (scan_edges == 1);
+    #(SCAN_IN_DELAY);
+    req_valid = '0;
+
+    // Judge the capture rounds
+    wait (scan_edges == 4 * CAPTURE_ROUNDS);
+    #(SCAN_PERIOD / 2.0);
+    shift_counting = 1'b0;
+    for (int t = 0; t < NUM_TILES; t++) begin
+      $display("shift: tile %0d outputs moved %0d times, first at edge %0d, %0.3f ns after scan_ph0", t,
+               tile_changes[t], tile_first_edge[t], tile_offset[t]);
+      if (tile_changes[t] == 0) begin
+        fail($sformatf("tile %0d outputs never moved in the capture rounds, so its clock took no scan_ph%0d", t,
+                       TILE_PHASE[t]));
+      end
+    end
+    if (top_changes == 0) begin
+      fail("top outputs never moved in the capture rounds");
+    end
+    for (int p = 0; p < port_count; p++) begin
+      if (shift_grants[p] != 1) begin
+        fail($sformatf("port %0d had %0d grants in the capture rounds, expected 1", p, shift_grants[p]));
+      end
+    end
+    for (int o = 0; o < output_count; o++) begin
+      if (shift_beats[o] != CELL_BEATS) begin
+        fail($sformatf("output %0d sent %0d beats in the capture rounds, expected %0d", o, shift_beats[o],
+                       CELL_BEATS));
+      end
+    end
+    $display("shift: capture rounds checked, %0d errors so far", errors);
+
+    // Raise scan_en 2.0 ns after an E4; the flop takes it at the next E4, and every phase shifts from the round after
+    #(SCAN_IN_DELAY - SCAN_PERIOD / 2.0);
+    scan_en      = 1'b1;
+    enable_edge  = 4 * CAPTURE_ROUNDS + 5;
+    enable_watch = 1'b1;
+    $display("shift: scan_en raised at %0.3f ns, first shift edge %0d", $realtime, enable_edge);
+
+    // Shift with scan_in and scan_en presented 2.0 ns after each E4, then capture two rounds
+    for (int k = 0; k < SHIFT_ROUNDS + 2; k++) begin
+      wait (scan_edges == enable_edge - 1 + 4 * k);
+      #(SCAN_IN_DELAY);
+      scan_in = $urandom();
+      if (k == SHIFT_ROUNDS - 1) begin
+        scan_en = 1'b0;
+      end
+    end
+
+    // Stop scan_clk low after an E4
+    stop_edge = enable_edge - 1 + 4 * (SHIFT_ROUNDS + 2);
+    wait (scan_edges == stop_edge);
+    scan_clk_on = 1'b0;
+    #(10.0);
+    shift_watch  = 1'b0;
+    enable_watch = 1'b0;
+
+    // Every tile takes the enable in the same round, at its own phase
+    for (int t = 0; t < NUM_TILES; t++) begin
+      $display("shift: tile %0d first clocked with scan_en at edge %0d", t, tile_enable_edge[t]);
+      if (tile_enable_edge[t] != enable_edge + TILE_PHASE[t]) begin
+        fail($sformatf("tile %0d first clocked with scan_en at edge %0d, expected edge %0d", t, tile_enable_edge[t],
+                       enable_edge + TILE_PHASE[t]));
+      end
+    end
+    $display("shift: %0d shift rounds and %0d scan_clk edges checked, scan_out held 0", SHIFT_ROUNDS, stop_edge);
+
+    // Leave shift and run traffic again
+    scan_in   = '0;
+    scan_mode = 1'b0;
+    #(10.0);
+    $display("shift: back to functional mode, both resets, traffic again");
+    clk_on     = 1'b1;
+    reg_clk_on = 1'b1;
+    reset_both(reset_length);
+    scoreboard_on = 1'b1;
+    set_all_ports(MODE_PERMUTATION, 100);
+    traffic_on = 1'b1;
+    cycles(300);
+    drain();
+    check_idle();
+  endtask
+
   // Watchdog
   initial begin
     realtime limit;
@@ -1499,6 +1802,11 @@ module xbr_tb;
     rounds_made = 0;
     scan_edges = 0;
     scan_ph0_time = 0.0;
+    scan_rise_time = 0.0;
+    shift_watch = 1'b0;
+    shift_counting = 1'b0;
+    enable_watch = 1'b0;
+    enable_edge = 0;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     req_valid = '0;
@@ -1576,6 +1884,7 @@ module xbr_tb;
       "ready":      test_ready();
       "resets":     test_resets();
       "scan":       test_scan();
+      "shift":      test_shift();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -1587,6 +1896,7 @@ module xbr_tb;
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL: %0d errors", errors);
+      $error("bench failed with %0d errors", errors);
     end
     $finish;
   end
