@@ -1,10 +1,13 @@
 # Top repair after the clock tree
 
-# Read the constraints again on the built tree
-set ::clock_tree_built 1
+# Read the constraints again on the built tree, and count the port budgets from its registers
+set ::clock_tree_built 0
 read_sdc $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
 estimate_parasitics -placement
+source [file join [file dirname [info script]] top_port_reference.tcl]
+anchor_port_delays $::env(CORNERS)
 
 # Report the tree before repair
 source [file join [file dirname [info script]] top_clock_procs.tcl]

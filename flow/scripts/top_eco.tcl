@@ -1,11 +1,13 @@
 # Top repair on the routed layout
 
-# Load the routed top with one round's constraints
-set ::clock_tree_built 1
+# Load the routed top with one round's constraints, budgets without a reference yet
+set ::clock_tree_built 0
 set mode $::env(TOP_ECO_MODE)
 file copy -force $::env(TOP_ECO_SDC) $::env(RESULTS_DIR)/5_4_eco_$mode.sdc
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_4_eco_$mode.sdc
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
 source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -17,6 +19,10 @@ puts "Eco: $mode mode"
 # take the global route's estimate.
 estimate_parasitics -global_routing
 read_spef $::env(TOP_ECO_SPEF)
+
+# Count the port budgets from the registers at every corner of the round
+source [file join [file dirname [info script]] top_port_reference.tcl]
+anchor_port_delays $::env(CORNERS)
 report_worst_slack -max
 report_worst_slack -min
 
@@ -275,7 +281,10 @@ for {set round 1} {$round <= 4} {incr round} {
 # In shift each credit pin counts from its tile's phase, which the flow's constraints leave out, and
 # sign-off read up to 8 ps less hold there than in functional mode. The repair sees their minimum input
 # delay TOP_CREDIT_HOLD_MARGIN early, and still keeps their setup.
-set_input_delay {*}[at_mean_arrival clk] -min -$::env(TOP_CREDIT_HOLD_MARGIN) [get_ports crd_return*]
+if {[dict exists $::port_references clk]} {
+  set_input_delay -$::env(TOP_CREDIT_HOLD_MARGIN) -min -add_delay -clock clk \
+    -reference_pin [get_pins [dict get $::port_references clk]] [get_ports crd_return*]
+}
 
 # Repair the rest
 repair_design_helper

@@ -1,0 +1,156 @@
+# Port budgets from the mean register arrival
+
+# Return the early and late latency of a clock edge at a pin at one corner
+proc register_edge_latency {pin clock edge corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 6 [get_pins $pin]}
+  set mark [expr {$edge eq "rise" ? "^" : "v"}]
+  set word [expr {$edge eq "rise" ? "r" : "f"}]
+  foreach line [split $text \n] {
+    if {[string first "($clock $mark) " $line] == 0 && [regexp "$word (\[-0-9.e\]+):(\[-0-9.e\]+)" $line -> early late]} {
+      set waveform [[lindex [get_clocks $clock] 0] waveform]
+      set time [sta::time_sta_ui [lindex $waveform [expr {$edge eq "rise" ? 0 : 1}]]]
+      return [list [expr {$early - $time}] [expr {$late - $time}]]
+    }
+  }
+  return ""
+}
+
+proc midway {times} {
+  expr {([lindex $times 0] + [lindex $times 1]) / 2}
+}
+
+# Return each register clock pin of a clock with the edge that opens or triggers it
+# Latches count, as they do at sign-off. In shift the phases 1 to 3 reach no flop of the top but the scan
+# enable flop, only lockup latches.
+proc register_sinks {clock} {
+  set sinks {}
+  foreach {edge kind} {rise -edge_triggered fall -edge_triggered rise -level_sensitive fall -level_sensitive} {
+    foreach pin [all_registers -${edge}_clock $clock $kind -clock_pins] {
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $cell is_macro]} {
+        continue
+      }
+      set drives_clock 0
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        set drives_clock [expr {$drives_clock || [sta::is_clock $output]}]
+      }
+      if {!$drives_clock} {
+        dict set sinks [get_full_name $pin] $edge
+      }
+    }
+  }
+  return $sinks
+}
+
+# Return the register pin nearest the clock's mean arrival at every corner named, or nothing
+proc port_reference {clock corners} {
+  set sinks [register_sinks $clock]
+  set means {}
+  foreach corner $corners {
+    set times {}
+    dict for {pin edge} $sinks {
+      set latency [register_edge_latency $pin $clock $edge $corner]
+      if {$latency ne ""} {
+        lappend times [midway $latency]
+      }
+    }
+    if {[llength $times]} {
+      dict set means $corner [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+  }
+  if {[dict size $means] != [llength $corners]} {
+    return ""
+  }
+  set ranked {}
+  foreach pin [lsort [dict keys $sinks]] {
+    set off 0.0
+    foreach corner $corners {
+      set latency [register_edge_latency $pin $clock rise $corner]
+      if {$latency eq ""} {
+        set off ""
+        break
+      }
+      set off [expr {max($off, abs([midway $latency] - [dict get $means $corner]))}]
+    }
+    if {$off ne ""} {
+      lappend ranked [list $off $pin]
+    }
+  }
+  if {![llength $ranked]} {
+    utl::error FLW 960 "No register of $clock is reached by its rising edge"
+  }
+  set pin [lindex [lsort -real -index 0 $ranked] 0 1]
+  puts [format "Reference: %s at %s, %s" $clock $pin [join [lmap corner $corners {
+    format "%s mean %.1f ps" $corner [dict get $means $corner]}] ", "]]
+  return $pin
+}
+
+# Count every port budget from the register nearest the clock's mean arrival at the corners named
+# Sign-off picks that register in each corner's own session and counts latches too. The sign-off helper,
+# run in this tool, counts rising flops alone, so the shift phases 1 and 2 got no reference and their
+# credit and egress budgets counted from the phase's edge at its divider, about 600 ps early at SS.
+# OpenSTA fails some time after an input delay with a reference pin is deleted, so every budget is read
+# without one (the SDC read before ::clock_tree_built is set) and anchored once a session. A session of
+# several corners shares one reference, which can sit up to 60 ps off one corner's mean where a phase's
+# latches lie in two groups. Note that this tool times an output budget against the reference's late
+# arrival for hold and its early one for setup, where sign-off takes the other two, so outputs read up to
+# the spread between them (50 to 95 ps) worse here.
+proc anchor_port_delays {corners} {
+  set file [file join $::env(OBJECTS_DIR) port_delays_[pid].sdc]
+  write_sdc -digits 6 $file
+  set stream [open $file r]
+  set lines [split [read $stream] \n]
+  close $stream
+  file delete $file
+
+  # Collect the port delays
+  set delays {}
+  set keys {}
+  foreach line $lines {
+    if {![regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] (.*)\[get_ports \{(.+)\}\]$} $line -> \
+        direction value clock options port]} {
+      continue
+    }
+    if {[string match *-reference_pin* $options]} {
+      utl::error FLW 961 "$port has a reference pin already: read the constraints before ::clock_tree_built is set"
+    }
+    set fall [string match *-clock_fall* $options]
+    set sides [lsearch -all -inline -regexp $options {^-(min|max)$}]
+    if {![llength $sides]} {
+      set sides {-min -max}
+    }
+    foreach side $sides {
+      set rest [lsearch -all -inline -not -regexp $options {^-(min|max)$}]
+      lappend delays [list $direction $value $clock $fall $side $rest $port]
+    }
+    dict set keys [list $direction $clock $fall $port] 1
+  }
+
+  # Find each clock's reference
+  set references {}
+  set ::port_references {}
+  foreach clock [lsort -unique [lmap delay $delays {lindex $delay 2}]] {
+    set pin [port_reference $clock $corners]
+    dict set references $clock $pin
+    dict set ::port_references $clock $pin
+  }
+
+  # Set the budgets again against the reference
+  foreach key [dict keys $keys] {
+    lassign $key direction clock fall port
+    if {[dict get $references $clock] ne ""} {
+      unset_${direction}_delay -clock $clock {*}[expr {$fall ? "-clock_fall" : ""}] [get_ports $port]
+    }
+  }
+  set count 0
+  foreach delay $delays {
+    lassign $delay direction value clock fall side rest port
+    set pin [dict get $references $clock]
+    if {$pin eq ""} {
+      continue
+    }
+    set_${direction}_delay $value -clock $clock -reference_pin [get_pins $pin] $side {*}$rest [get_ports $port]
+    incr count
+  }
+  puts "Reference: $count port delays counted from the mean register arrival at [join $corners {, }]"
+}
