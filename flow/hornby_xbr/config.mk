@@ -55,6 +55,7 @@ export TOP_M8_STRAP   = 1.6 1.0
 export TOP_M7_STRAP   = 0.544 0.48 10.8
 export TOP_M6_PITCH   = 5.4
 export TOP_M5_PITCH   = 5.4
+export TOP_SPINE_M5_HALVED ?= 1
 export PDN_TCL        = $(TOP_SCRIPTS)/top_pdn.tcl
 export POST_PDN_TCL   = $(TOP_SCRIPTS)/top_bumps.tcl
 export TOP_SOURCES_FILE ?= $(RESULTS_DIR)/power_sources.toml
@@ -97,25 +98,32 @@ export MAX_ROUTING_LAYER     = M7
 
 # Clock tree
 # The multiplexers gather just above the port slices, right over the clk pin. Each tile's clock is repeated
-# up the spine with an LVT BUFx12f every 120 um, and the top's own trees are built after the placement repair.
+# up the spine with an LVT BUFx12f every 60 um, which keeps the wire's share of each stage small, so that the
+# far tiles' runs scale between corners nearly as cells do. The top's core and register trees start behind a
+# loop of the same repeaters up the spine and back, as long as the longest tile run, so that they hold the
+# same mix of wire and cells as the far tiles (TOP_CLOCK_LOOP_SHARE of that length, since the top's trees
+# are deeper than the tile's). The top's own trees are built after the placement repair.
 # BUFx2 pads even out the tile pins and then hold the top's registers behind the tiles' insertion delay.
 # The scan enable flop is clocked 240 ps before the eight chain-end latches on scan_ph3, which puts it
 # 213 ps from the mean of the nine, inside the 250 ps (5% of the phase period) allowed for port registers.
 # The grant registers are clocked at least 15 ps behind the core tree for the tile-to-grant stage. Their
 # leaves already sit about 35 ps behind it, and up to 50 ps on the routed wires, which sign-off lists as
-# an offset from the port registers' mean. The tiles' clock runs and the grant returns of the farthest
-# tile row get double width and spacing. The routed-layout repair evens out the tile pins, the late
-# trees and the scan enable flop's lead again on the extracted wires.
+# an offset from the port registers' mean. Double width and spacing for the tiles' clock runs and the far
+# tile row's grant returns (TOP_CLOCK_WIDE, TOP_GRANT_WIDE_ROWS) are off: the router wrote those wires at
+# the default width, and the global router's reserve for them crowded the spine's mouth. The routed-layout
+# repair evens out the tile pins, the late trees and the scan enable flop's lead again on the extracted wires.
 export TOP_CLOCK_FOOT_RISE    = 2.0
 export TOP_CLOCK_BUFFER       = BUFx12f_ASAP7_75t_L
-export TOP_CLOCK_STAGE        = 120.0
+export TOP_CLOCK_STAGE        = 60.0
+export TOP_CLOCK_LOOP_SHARE   = 0.55
 export TOP_CLOCK_TRUNK_PITCH  = 3.0
 export TOP_CLOCK_PAD_CELL     = BUFx2_ASAP7_75t_R
 export TOP_CLOCK_STEP         = 12.0
 export TOP_CLOCK_LEAD         = 20.0
 export TOP_SCAN_ENABLE_LEAD   = 240.0
 export TOP_GRANT_CLOCK_DELAY  = 15.0
-export TOP_GRANT_WIDE_ROWS    = 1
+export TOP_GRANT_WIDE_ROWS    ?= 0
+export TOP_CLOCK_WIDE         ?= 0
 export CTS_BUF_LIST           = BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R
 export CTS_CLUSTER_SIZE       = 24
 export CTS_CLUSTER_DIAMETER   = 12

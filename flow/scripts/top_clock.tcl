@@ -135,6 +135,7 @@ foreach tile $tiles {
   set inward [expr {$pin_x < $foot_x ? 2.0 : -2.0}]
   set rise [expr {$pin_y - $foot_y}]
   set length [expr {$rise + abs($pin_x + $inward - $trunk_x)}]
+  lappend run_lengths $length
   set count [expr {max(1, int(ceil($length / $stage)))}]
   set load [get_pins $tile/clk]
   for {set index $count} {$index >= 0} {incr index -1} {
@@ -209,6 +210,53 @@ foreach mux $multiplexers {
   }
 }
 lappend tree_nets [[$block findBTerm scan_clk] getNet]
+
+# Lead the top's own trees round a loop up the spine
+# The far tiles' clock runs are mostly wire, which hardly changes between corners, while the pads that
+# held the top's trees behind them are cells, which do. So each top tree starts behind a loop of the same
+# repeaters at the same spacing, as long as the longest tile run, up the spine beside the runs and back
+# down. Its clock then holds the far tiles' mix of wire and cells and follows them at every corner, and
+# pads make up only the difference between the tree and the tile's insertion delay.
+set loop_length [expr {$::env(TOP_CLOCK_LOOP_SHARE) * [tcl::mathfunc::max {*}$run_lengths]}]
+set loop_count [expr {max(2, int(ceil($loop_length / $stage)))}]
+set loop_index 0
+set loop_nets {}
+foreach mux $top_roots {
+  set offset [expr {([llength $tiles] / 2.0 + 0.5 + 2 * $loop_index) * $::env(TOP_CLOCK_TRUNK_PITCH)}]
+  set up_x [expr {$foot_x + ($loop_index % 2 ? -1 : 1) * $offset}]
+  set down_x [expr {$foot_x + ($loop_index % 2 ? -1 : 1) * ($offset + $::env(TOP_CLOCK_TRUNK_PITCH))}]
+  incr loop_index
+  set net [[$mux findITerm Y] getNet]
+  set position [lsearch -exact $tree_nets $net]
+  set last ""
+  for {set index $loop_count} {$index >= 1} {incr index -1} {
+    set run [expr {$loop_length * $index / $loop_count}]
+    if {$run <= $loop_length / 2} {
+      set x $up_x
+      set y [expr {$foot_y + $run}]
+    } else {
+      set x $down_x
+      set y [expr {$foot_y + $loop_length - $run}]
+    }
+    set repeater [$block findInst [get_full_name [clock_buffer $buffer_cell [$net getName] \
+      [$mux getName]_loop$index $x $y]]]
+    if {$last eq ""} {
+      set last $repeater
+    }
+    set net [[$mux findITerm Y] getNet]
+  }
+  set loop_end($mux) $last
+  set tree_net [[$last findITerm Y] getNet]
+  set tree_nets [lreplace $tree_nets $position $position $tree_net]
+  set driver $last
+  while {[set input [[input_iterm $driver] getNet]] ne [[$mux findITerm Y] getNet]} {
+    lappend loop_nets [$input getName]
+    set driver [net_driver $input]
+  }
+  puts [format "Clock: tree of %s behind a loop of %d repeaters over %.1f um" [$mux getName] $loop_count $loop_length]
+}
+detailed_placement
+
 clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] -repair_clock_nets \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -buf_list $::env(CTS_BUF_LIST)
@@ -245,17 +293,22 @@ foreach corner {slow fast} {
     [tcl::mathfunc::min {*}$arrivals] $latest($corner)]
 }
 
-# Widen the tiles' clock runs
-# Each run up the spine lies beside hundreds of broadcast trunks. Double width and spacing keep its
-# delay near the estimate above, which counts no coupling, and keep the far tiles from falling behind.
-create_ndr -name spine_clock -width {M2:M7 *2} -spacing {M2:M7 *2}
-set ::top_clock_nets {}
+# Hold the tiles' clock runs as built, and widen them where TOP_CLOCK_WIDE asks
+# Double width and spacing were meant to keep each run's delay near the estimate. The router wrote every
+# segment of those runs at the default width, while the global router still reserved the wide tracks,
+# which crowded the spine's mouth, so the rule is off by default.
+if {$::env(TOP_CLOCK_WIDE)} {
+  create_ndr -name spine_clock -width {M2:M7 *2} -spacing {M2:M7 *2}
+}
+set ::top_clock_nets $loop_nets
 set widened 0
 foreach tile $tiles {
   set net [[[$block findInst $tile] findITerm clk] getNet]
   while {$net ne "NULL" && [set driver [net_driver $net]] ne "NULL"} {
-    assign_ndr -ndr spine_clock -net [$net getName]
-    incr widened
+    if {$::env(TOP_CLOCK_WIDE)} {
+      assign_ndr -ndr spine_clock -net [$net getName]
+      incr widened
+    }
     if {![regexp {^BUF} [[$driver getMaster] getName]]} {
       break
     }
@@ -275,8 +328,10 @@ set view [lsearch -inline $::env(SLOW_LIB_FILES) *$::env(TILE_MASTER)*]
 set insertion [tile_insertion_delay $view]
 set target [expr {$latest(slow) + $insertion - $::env(TOP_CLOCK_LEAD)}]
 puts [format "Clock: tile insertion delay %.1f ps, so the late trees aim at %.1f ps" $insertion $target]
+# The pads of the core and register trees go after their loops, beside the trees' roots, where each pad
+# drives a short wire and takes a small step.
 foreach mux $top_roots {
-  lappend late_roots [list $mux $mux_clock($mux) {}]
+  lappend late_roots [list $loop_end($mux) $mux_clock($mux) {}]
 }
 proc late_latency {clock pins} {
   if {![llength $pins]} {

@@ -46,6 +46,14 @@ define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
+
+# Halve the M5 pitch over the spine, where the repeaters and the foot of the clock tree draw most current
+if {$::env(TOP_SPINE_M5_HALVED)} {
+  set spine_pairs [expr {int(floor(($middle - $spine_x1 - $m5_pair) / $m5_pitch))}]
+  set spine_offset [expr {$middle - $spine_pairs * $m5_pitch - ($m5_pair - 0.12) / 2 - $core_x1}]
+  add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset $spine_offset \
+    -number_of_straps [expr {2 * $spine_pairs + 1}]
+}
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(TOP_M6_PITCH) -offset 5.4
 
 # Lay M7 straps over the whole die, tiles included
