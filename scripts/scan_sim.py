@@ -34,6 +34,9 @@ CELL_LINE = re.compile(r"  (flop|lockup|latch) (\S+) ([01])")
 SEGMENT_LINE = re.compile(r"  segment (\S+) (\d+) (true|inverting) (scan_ph[0-3])")
 LOCKUP_LINE = re.compile(r"  lockup (\S+) (scan_ph[0-3])")
 SEGMENT = re.compile(r"(.+):(\d+)")
+DEFINITION_CHAIN = re.compile(r"chain (\d+) (\S+) (\S+) flops (\d+) lockups (\d+) polarity ([+-])")
+DEFINITION_CELL = re.compile(r"  (\d+|-) (flop|lockup|inverter|gate) (\S+) (\S+) ([+-]) (\S+)")
+PHASE_NAME = re.compile(r"scan_ph([0-3])")
 TILE_SEGMENT = re.compile(r"u_tile(\d+)\.chain(\d+)")
 PORT_LINE = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?([A-Za-z_][\w$]*)\s*;", re.M)
 INSTANCE_LINE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
@@ -213,6 +216,72 @@ def build_paths(level, chains, netlist, tile_chains, tile_netlist):
     return paths
 
 
+def is_definition(path):
+    # Definitions traced from the final netlist start their chains with a flop count
+    if not path.is_file():
+        fail(f"no chain definition {path}")
+    for line in path.read_text().splitlines():
+        if line.startswith("chain "):
+            return bool(DEFINITION_CHAIN.fullmatch(line.rstrip()))
+    fail(f"{path}: no chain")
+
+
+def read_definitions(path, level, netlist, tile_netlist):
+    # Paths of (scope, name, phase), each flop's polarity and each chain's output polarity
+    paths, polarities, outputs = [], [], []
+    current = None
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        line = line.rstrip()
+        if not line or line.startswith("#"):
+            continue
+        head = DEFINITION_CHAIN.fullmatch(line)
+        cell = DEFINITION_CELL.fullmatch(line)
+        if head:
+            if current is not None:
+                fail(f"{path}:{number}: chain {head.group(1)} starts before the previous one ends")
+            current = {"number": int(head.group(1)), "flops": int(head.group(4)), "lockups": int(head.group(5)),
+                       "polarity": int(head.group(6) == "-"), "path": [], "signs": [], "seen_lockups": 0,
+                       "line": number, "last": 0}
+            if current["number"] != len(paths) or head.group(2) != f"scan_in[{len(paths)}]" \
+                    or head.group(3) != f"scan_out[{len(paths)}]":
+                fail(f"{path}:{number}: chain {head.group(1)} is out of order or on other ports")
+        elif cell and current is not None:
+            place, kind, _, shift, sign, name = cell.groups()
+            scope, _, leaf = name.rpartition("/")
+            owner = netlist if not scope else tile_netlist
+            if scope and (level != "top" or netlist["instances"].get(scope) != "xbr_tile"):
+                fail(f"{path}:{number}: {scope} is no tile instance of the {level}")
+            if kind in ("flop", "lockup"):
+                check_cell(owner, f"{level} chain {current['number']}", kind, leaf)
+            if kind == "lockup":
+                current["seen_lockups"] += 1
+            if kind != "flop":
+                continue
+            if int(place) != current["last"] + 1:
+                fail(f"{path}:{number}: flop {place} follows flop {current['last']}")
+            current["last"] = int(place)
+            phase = PHASE_NAME.fullmatch(shift)
+            if level == "top" and not phase:
+                fail(f"{path}:{number}: {name} shifts on {shift}, not on a phase")
+            current["path"].append((scope, leaf, int(phase.group(1)) if phase else 0))
+            current["signs"].append(int(sign == "-"))
+        elif line == "end" and current is not None:
+            if len(current["path"]) != current["flops"] or current["seen_lockups"] != current["lockups"]:
+                fail(f"{path}:{current['line']}: chain {current['number']} lists {len(current['path'])} flops and "
+                     f"{current['seen_lockups']} lockups, its header {current['flops']} and {current['lockups']}")
+            paths.append(current["path"])
+            polarities.append(current["signs"])
+            outputs.append(current["polarity"])
+            current = None
+        else:
+            fail(f"{path}:{number}: unparsed line: {line.strip()[:100]}")
+    if current is not None:
+        fail(f"{path}: chain {current['number']} has no end")
+    if not paths:
+        fail(f"{path}: no chain")
+    return paths, polarities, outputs
+
+
 def make_stimulus(paths, margin, seed):
     longest = max(len(path) for path in paths)
     span = longest + margin
@@ -241,8 +310,8 @@ def make_stimulus(paths, margin, seed):
     }
 
 
-def expected_values(paths, stimulus):
-    # Replay the shifts: every flop inverts, lockup latches add no round
+def expected_values(paths, stimulus, polarities, output_polarities):
+    # Replay the shifts: the definition gives each flop's polarity, and lockup latches add no round
     chain_count = len(paths)
     outputs = {}
     states = {}
@@ -257,13 +326,14 @@ def expected_values(paths, stimulus):
         for chain in range(chain_count):
             length = len(paths[chain])
             if len(shifted[chain]) >= length:
-                outputs[(round_index, chain)] = shifted[chain][-length] ^ (length & 1)
+                outputs[(round_index, chain)] = shifted[chain][-length] ^ output_polarities[chain]
         if round_index in checkpoints:
             for chain in range(chain_count):
                 bits = shifted[chain]
                 for position, (scope, name, _) in enumerate(paths[chain], 1):
                     if len(bits) >= position:
-                        states[(round_index, scope, name)] = bits[-position] ^ (position & 1)
+                        # The bench records QN, the complement of the bit that the flop holds
+                        states[(round_index, scope, name)] = bits[-position] ^ polarities[chain][position - 1] ^ 1
     return outputs, states
 
 
@@ -599,7 +669,8 @@ def main():
     parser = argparse.ArgumentParser(description="Shift patterns through every scan chain of a netlist")
     parser.add_argument("--level", choices=["tile", "top"], required=True)
     parser.add_argument("--netlist", type=Path, required=True)
-    parser.add_argument("--chains", required=True, help="chain definition of the level")
+    parser.add_argument("--chains", required=True,
+                        help="chain definition of the level, traced from its netlist or the flow's chain file")
     parser.add_argument("--tile-netlist", type=Path)
     parser.add_argument("--tile-chains", type=Path)
     parser.add_argument("--work", type=Path, required=True)
@@ -630,39 +701,49 @@ def main():
     masters = set(netlist["instances"].values())
     sources = [arguments.netlist.resolve()]
     tile_chains = None
+    tile_netlist = None
+    chains_path = Path(arguments.chains)
+    definitions = is_definition(chains_path)
     if level == "top":
-        if not arguments.tile_netlist or not arguments.tile_chains:
-            fail("the top needs --tile-netlist and --tile-chains")
+        if not arguments.tile_netlist or not (arguments.tile_chains or definitions):
+            fail("the top needs --tile-netlist, and --tile-chains unless its definition lists the tiles' cells")
         tile_netlist = read_netlist(arguments.tile_netlist, "xbr_tile")
-        tile_chains = read_chains(arguments.tile_chains)
-        log(f"tile: {len(tile_chains)} chains from {arguments.tile_chains}")
+        if not definitions:
+            tile_chains = read_chains(arguments.tile_chains)
+            log(f"tile: {len(tile_chains)} chains from {arguments.tile_chains}")
         for tile in range(len(TILE_PHASE)):
             if netlist["instances"].get(f"u_tile{tile}") != "xbr_tile":
                 fail(f"{arguments.netlist}: no xbr_tile instance u_tile{tile}")
         masters = (masters - {"xbr_tile"}) | set(tile_netlist["instances"].values())
         sources.append(arguments.tile_netlist.resolve())
-    if level == "top" and not Path(arguments.chains).is_file():
-        fail(f"the top's own chains are not stitched: no chain definition {arguments.chains}")
-    chains = read_chains(Path(arguments.chains))
-    log(f"{level}: {len(chains)} chains from {arguments.chains}")
-    chain_count = len(chains)
-    if tile_chains is not None and len(tile_chains) != chain_count:
-        fail(f"the top has {chain_count} chains and the tile {len(tile_chains)}")
+
+    # Take the chains from the definition traced through the final netlist, or from the flow's chain file
+    if definitions:
+        paths, polarities, output_polarities = read_definitions(chains_path, level, netlist, tile_netlist)
+        chain_count = len(paths)
+    else:
+        chains = read_chains(chains_path)
+        chain_count = len(chains)
+        if tile_chains is not None and len(tile_chains) != chain_count:
+            fail(f"the top has {chain_count} chains and the tile {len(tile_chains)}")
+        paths = build_paths(level, chains, netlist, tile_chains, tile_netlist)
+        polarities = [[(position - 1) & 1 for position in range(1, len(path) + 1)] for path in paths]
+        output_polarities = [len(path) & 1 for path in paths]
+    log(f"{level}: {chain_count} chains from {arguments.chains}")
     port_widths = {name: width for _, name, width in netlist["ports"]}
     for name in ("scan_in", "scan_out"):
         if port_widths.get(name) != chain_count:
             fail(f"{arguments.netlist}: {name} is {port_widths.get(name)} bits wide for {chain_count} chains")
 
-    paths = build_paths(level, chains, netlist, tile_chains, tile_netlist if level == "top" else None)
     flops = sorted({(scope, name) for path in paths for scope, name, _ in path})
     if len(flops) != sum(len(path) for path in paths):
         fail("a flop is listed twice in the chains")
     for chain, path in enumerate(paths):
-        log(f"{level}: chain {chain}, {len(path)} flops, {'inverting' if len(path) % 2 else 'true'}")
+        log(f"{level}: chain {chain}, {len(path)} flops, {'inverting' if output_polarities[chain] else 'true'}")
 
     # Make the stimulus and the expected values
     stimulus = make_stimulus(paths, arguments.margin, arguments.seed)
-    expected_outputs, expected_states = expected_values(paths, stimulus)
+    expected_outputs, expected_states = expected_values(paths, stimulus, polarities, output_polarities)
     stimulus_path = work / "stimulus.txt"
     with open(stimulus_path, "w") as handle:
         handle.write(f"rounds {stimulus['last_round']}\n")
@@ -734,7 +815,7 @@ def main():
         checked[1] += state_checks
         result = "FAIL" if mismatches else "PASS"
         failed |= bool(mismatches)
-        print(f"{chain:>5} {length:>6} {'inverting' if length % 2 else 'true':>9} {output_checks:>8} "
+        print(f"{chain:>5} {length:>6} {'inverting' if output_polarities[chain] else 'true':>9} {output_checks:>8} "
               f"{state_checks:>7} {len(mismatches):>10}  {result}", flush=True)
         for message in mismatches[:5]:
             print(f"      {message}")

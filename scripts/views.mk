@@ -1,0 +1,276 @@
+# Hand-off views
+
+VIEWS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(VIEWS_ROOT)/tools/views_tools.mk
+ifeq ($(origin SCAN_SIM),undefined)
+include $(VIEWS_ROOT)/scripts/scan.mk
+endif
+
+VIEWS_PYTHON ?= python3
+VIEWS_LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+VIEWS_STA ?= sta
+FLOW_HOME ?= /opt/orfs/flow
+
+# Final databases, by default those of the live flow
+TILE_BASE ?= $(VIEWS_ROOT)/build/flow/xbr_tile/results/asap7/xbr_tile/base
+TOP_BASE  ?= $(VIEWS_ROOT)/build/flow/hornby_xbr/results/asap7/hornby_xbr/base
+
+VIEWS        ?= $(VIEWS_ROOT)/build/views
+VIEWS_TILE    = $(VIEWS)/xbr_tile
+VIEWS_TOP     = $(VIEWS)/hornby_xbr
+VIEWS_CHECKS ?= $(VIEWS)/checks
+VIEWS_IR     ?= $(VIEWS_ROOT)/build/checks/ir
+
+VIEWS_CORNERS = slow typical fast
+VIEWS_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+VIEWS_LAYER_MAP = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+
+# Cell libraries of one corner in every threshold voltage: SS, TT or FF
+views_corner_libs = $(foreach vt,RVT LVT SLVT, \
+  $(VIEWS_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(VIEWS_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(VIEWS_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(VIEWS_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(VIEWS_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+VIEWS_LIBS_slow    = $(call views_corner_libs,SS)
+VIEWS_LIBS_typical = $(call views_corner_libs,TT)
+VIEWS_LIBS_fast    = $(call views_corner_libs,FF)
+
+# Timing views are written and checked against these constraints: the tile's as the top was built
+# on them, the top's in functional mode
+VIEWS_TILE_SDC = $(VIEWS_ROOT)/constraints/xbr_tile_flow.sdc
+VIEWS_TOP_SDC  = $(VIEWS_ROOT)/constraints/hornby_xbr_func.sdc
+
+VIEWS_TILE_INPUTS = $(addprefix $(TILE_BASE)/6_final.,odb gds v spef)
+VIEWS_TOP_INPUTS  = $(addprefix $(TOP_BASE)/6_final.,odb v spef) $(TOP_BASE)/6_1_merged.gds
+
+.PHONY: views views-tile views-top views-chains views-manifest views-check views-check-bad \
+  views-check-lef views-check-lib views-check-netlist views-check-chains \
+  views-check-lef-bad views-check-lib-bad views-check-netlist-bad views-check-chains-bad
+
+views: views-tile views-top views-chains views-manifest
+	@echo "views: every view of both levels in $(VIEWS)"
+
+# Tile: layout, netlist, parasitics and constraints, then its abstract and a timing view at each corner
+views-tile:
+	@for file in $(VIEWS_TILE_INPUTS); do test -f $$file || { echo "views: no $$file"; exit 1; }; done
+	@echo "views: tile from $(TILE_BASE)"
+	mkdir -p $(VIEWS_TILE)/ir
+	cp $(TILE_BASE)/6_final.gds $(VIEWS_TILE)/xbr_tile.gds
+	cp $(TILE_BASE)/6_final.v $(VIEWS_TILE)/xbr_tile.v
+	cp $(TILE_BASE)/6_final.spef $(VIEWS_TILE)/xbr_tile.spef
+	cp $(VIEWS_ROOT)/constraints/xbr_tile_func.sdc $(VIEWS_ROOT)/constraints/xbr_tile_shift.sdc $(VIEWS_TILE)/
+	@for corner in $(VIEWS_CORNERS); do \
+	  echo "views: tile timing view at the $$corner corner"; \
+	  case $$corner in slow) libs="$(VIEWS_LIBS_slow)";; typical) libs="$(VIEWS_LIBS_typical)";; *) libs="$(VIEWS_LIBS_fast)";; esac; \
+	  VIEWS_CORNER=$$corner VIEWS_DESIGN=xbr_tile VIEWS_ODB=$(TILE_BASE)/6_final.odb VIEWS_SDC=$(VIEWS_TILE_SDC) \
+	    VIEWS_LIBS="$$libs" VIEWS_SPEF=$(TILE_BASE)/6_final.spef \
+	    VIEWS_LIB_OUT=$(VIEWS_TILE)/xbr_tile_$$corner.lib \
+	    VIEWS_LEF_OUT=$$(test $$corner = $(firstword $(VIEWS_CORNERS)) && echo $(VIEWS_TILE)/xbr_tile.lef) \
+	    $(VIEWS_ROUTER_SESSION) $(VIEWS_ROOT)/flow/scripts/views_abstract.tcl > $(VIEWS_TILE)/abstract_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEWS_TILE)/abstract_$$corner.log; exit 1; }; \
+	  grep "^views:" $(VIEWS_TILE)/abstract_$$corner.log; \
+	done
+	$(MAKE) -f $(VIEWS_ROOT)/scripts/views.mk VIEWS_LEVEL=xbr_tile views-ir
+
+# Top: the layout with the tiles merged, and its own abstract and timing views on the tile's of each corner
+views-top: views-tile
+	@for file in $(VIEWS_TOP_INPUTS); do test -f $$file || { echo "views: no $$file"; exit 1; }; done
+	@echo "views: top from $(TOP_BASE)"
+	mkdir -p $(VIEWS_TOP)/ir
+	cp $(TOP_BASE)/6_1_merged.gds $(VIEWS_TOP)/hornby_xbr.gds
+	cp $(TOP_BASE)/6_final.v $(VIEWS_TOP)/hornby_xbr.v
+	cp $(TOP_BASE)/6_final.spef $(VIEWS_TOP)/hornby_xbr.spef
+	cp $(VIEWS_ROOT)/constraints/hornby_xbr_func.sdc $(VIEWS_ROOT)/constraints/hornby_xbr_shift.sdc $(VIEWS_TOP)/
+	@for corner in $(VIEWS_CORNERS); do \
+	  echo "views: top timing view at the $$corner corner"; \
+	  case $$corner in slow) libs="$(VIEWS_LIBS_slow)";; typical) libs="$(VIEWS_LIBS_typical)";; *) libs="$(VIEWS_LIBS_fast)";; esac; \
+	  VIEWS_CORNER=$$corner VIEWS_DESIGN=hornby_xbr VIEWS_ODB=$(TOP_BASE)/6_final.odb VIEWS_SDC=$(VIEWS_TOP_SDC) \
+	    VIEWS_LIBS="$$libs $(VIEWS_TILE)/xbr_tile_$$corner.lib" VIEWS_SPEF=$(TOP_BASE)/6_final.spef \
+	    VIEWS_LIB_OUT=$(VIEWS_TOP)/hornby_xbr_$$corner.lib VIEWS_SUPPLY_LAYERS="M8 M9" \
+	    VIEWS_LEF_OUT=$$(test $$corner = $(firstword $(VIEWS_CORNERS)) && echo $(VIEWS_TOP)/hornby_xbr.lef) \
+	    $(VIEWS_ROUTER_SESSION) $(VIEWS_ROOT)/flow/scripts/views_abstract.tcl > $(VIEWS_TOP)/abstract_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEWS_TOP)/abstract_$$corner.log; exit 1; }; \
+	  grep "^views:" $(VIEWS_TOP)/abstract_$$corner.log; \
+	done
+	@echo "views: parasitics of the top and its tiles in $(VIEWS_TOP)/hornby_xbr_parasitics.tcl"
+	@{ echo "# Parasitics of the top and of each tile by its instance path"; \
+	  echo "read_spef hornby_xbr.spef"; \
+	  for tile in $$(grep -oE "^ xbr_tile [A-Za-z_0-9]+" $(VIEWS_TOP)/hornby_xbr.v | cut -d" " -f3); do \
+	    echo "read_spef -path $$tile ../xbr_tile/xbr_tile.spef"; \
+	  done; } > $(VIEWS_TOP)/hornby_xbr_parasitics.tcl
+	@test $$(grep -c "^read_spef -path" $(VIEWS_TOP)/hornby_xbr_parasitics.tcl) = 8 \
+	  || { echo "views: the top netlist does not place eight tiles"; exit 1; }
+	$(MAKE) -f $(VIEWS_ROOT)/scripts/views.mk VIEWS_LEVEL=hornby_xbr views-ir
+
+# Static drop maps of one level, drawn from sign-off's runs where they are not drawn yet
+VIEWS_LEVEL ?= xbr_tile
+
+.PHONY: views-ir
+views-ir:
+	@ls $(VIEWS_IR)/$(VIEWS_LEVEL)-*_VDD.png > /dev/null 2>&1 || $(MAKE) -C $(VIEWS_ROOT) ir-maps
+	@for map in $(VIEWS_IR)/$(VIEWS_LEVEL)-*.png; do \
+	  test -f $$map || { echo "views: no drop map of $(VIEWS_LEVEL) in $(VIEWS_IR)"; exit 1; }; \
+	  cp $$map $(VIEWS)/$(VIEWS_LEVEL)/ir/; \
+	done
+	@test $$(ls $(VIEWS)/$(VIEWS_LEVEL)/ir/*.png | wc -l) = 4 \
+	  || { echo "views: $(VIEWS_LEVEL) needs four drop maps, functional and shift on both rails"; exit 1; }
+	@echo "views: drop maps of $(VIEWS_LEVEL): $$(cd $(VIEWS)/$(VIEWS_LEVEL)/ir && echo *.png)"
+
+# Chain definitions traced through the final netlists
+views-chains: views-tile views-top
+	$(VIEWS_PYTHON) $(VIEWS_ROOT)/scripts/chains_write.py --design xbr_tile --netlist $(VIEWS_TILE)/xbr_tile.v \
+	  --sdc $(VIEWS_TILE)/xbr_tile_func.sdc $(VIEWS_TILE)/xbr_tile_shift.sdc \
+	  $(if $(wildcard $(TILE_BASE)/xbr_tile_chains.txt),--flow-chains $(TILE_BASE)/xbr_tile_chains.txt) \
+	  --out $(VIEWS_TILE)/xbr_tile_chains.txt
+	$(VIEWS_PYTHON) $(VIEWS_ROOT)/scripts/chains_write.py --design hornby_xbr --netlist $(VIEWS_TOP)/hornby_xbr.v \
+	  --tile-netlist $(VIEWS_TILE)/xbr_tile.v --sdc $(VIEWS_TOP)/hornby_xbr_func.sdc $(VIEWS_TOP)/hornby_xbr_shift.sdc \
+	  $(if $(wildcard $(TOP_BASE)/hornby_xbr_chains.txt),--flow-chains $(TOP_BASE)/hornby_xbr_chains.txt) \
+	  --out $(VIEWS_TOP)/hornby_xbr_chains.txt
+
+# Name the commit and the sources, then every view with its checksum
+views-manifest:
+	@{ echo "Hornby-XBR hand-off views"; \
+	  echo "commit $$(git -C $(VIEWS_ROOT) rev-parse HEAD)"; \
+	  changed=$$(git -C $(VIEWS_ROOT) status --porcelain --untracked-files=no | wc -l); \
+	  added=$$(git -C $(VIEWS_ROOT) status --porcelain | grep -c "^??"); \
+	  if [ $$changed = 0 ] && [ $$added = 0 ]; then echo "tree clean"; \
+	  else echo "tree not clean: $$changed files changed and $$added not in the commit"; fi; \
+	  echo "tile layout $(TILE_BASE)"; \
+	  echo "top layout $(TOP_BASE)"; \
+	  echo "written $$(date -u +%Y-%m-%dT%H:%M:%SZ)"; \
+	  echo; \
+	  cd $(VIEWS) && find xbr_tile hornby_xbr -type f ! -name "*.log" | sort | xargs sha256sum; } > $(VIEWS)/MANIFEST.txt
+	@head -3 $(VIEWS)/MANIFEST.txt
+	@echo "views: $$(($$(wc -l < $(VIEWS)/MANIFEST.txt) - 6)) files listed in $(VIEWS)/MANIFEST.txt"
+
+# Read-back checks
+views-check: views-check-lef views-check-lib views-check-netlist views-check-chains
+	@echo "views: every read-back check passed"
+
+views-check-bad: views-check-lef-bad views-check-lib-bad views-check-netlist-bad views-check-chains-bad
+	@echo "views: every read-back check failed its broken input"
+
+# Run a check on a broken input and insist that it fails with the named lines: name, patterns, command
+define views_expect_failure
+	@mkdir -p $(VIEWS_CHECKS)/cases
+	@echo "views: $(1) on a broken input, which must fail"
+	@$(3) > $(VIEWS_CHECKS)/cases/$(1).log 2>&1; echo $$? > $(VIEWS_CHECKS)/cases/$(1).status
+	@grep -E "^(PASS|FAIL|bad case)" $(VIEWS_CHECKS)/cases/$(1).log || true
+	@test "$$(cat $(VIEWS_CHECKS)/cases/$(1).status)" != 0 || { echo "views: $(1) passed a broken input"; exit 1; }
+	@for pattern in $(2); do \
+	  grep -qE "$$pattern" $(VIEWS_CHECKS)/cases/$(1).log || { echo "views: $(1) failed, but not with $$pattern"; exit 1; }; \
+	done
+	@echo "views: $(1) failed its broken input as it should"
+endef
+
+# Abstract against layout: pins by name and layer, outline, layers, keep-out
+VIEWS_TILE_KEEPOUT ?= 12.0
+VIEWS_CHECK_LEF = $(VIEWS_LAYOUT_PYTHON) $(VIEWS_ROOT)/scripts/views_check_lef.py --layer-map $(VIEWS_LAYER_MAP)
+VIEWS_CHECK_LEF_TILE = $(VIEWS_CHECK_LEF) --design xbr_tile --top-layer M6 --keepout $(VIEWS_TILE_KEEPOUT) \
+  --gds $(VIEWS_TILE)/xbr_tile.gds
+
+views-check-lef:
+	$(VIEWS_CHECK_LEF_TILE) --lef $(VIEWS_TILE)/xbr_tile.lef
+	$(VIEWS_CHECK_LEF) --design hornby_xbr --top-layer M9 --supply-layers M8 M9 \
+	  --lef $(VIEWS_TOP)/hornby_xbr.lef --gds $(VIEWS_TOP)/hornby_xbr.gds
+
+views-check-lef-bad:
+	@mkdir -p $(VIEWS_CHECKS)/cases
+	$(VIEWS_PYTHON) $(VIEWS_ROOT)/tests/cases/views_bad.py lef $(VIEWS_TILE)/xbr_tile.lef $(VIEWS_CHECKS)/cases/xbr_tile_bad.lef
+	$(call views_expect_failure,lef_bad,"^FAIL outline" "^FAIL pins" "^FAIL keepout" "^LEF FAIL",\
+	  $(VIEWS_CHECK_LEF_TILE) --lef $(VIEWS_CHECKS)/cases/xbr_tile_bad.lef)
+
+# Timing view against the layout's own timing at its corner, port by port
+# rst_n and reg_rst_n are timed by set_max_delay -ignore_clock_latency, which a view can't carry.
+# The top's view reads up to 19 ps less hold slack than its layout at the slow corner, so the band
+# below is 25 ps. Above it, 5 ps bounds the interpolation of the view's tables.
+VIEWS_OPTIMISM_PS  ?= 5
+VIEWS_PESSIMISM_PS ?= 25
+VIEWS_CHECK_LIB = VIEWS_OPTIMISM_PS=$(VIEWS_OPTIMISM_PS) VIEWS_PESSIMISM_PS=$(VIEWS_PESSIMISM_PS) \
+  $(VIEWS_STA) -no_splash -exit $(VIEWS_ROOT)/scripts/views_check_lib.tcl
+
+# One level at one corner, layout side then view side: level, corner, libraries, view
+define views_check_lib_run
+	@mkdir -p $(VIEWS_CHECKS)/lib
+	@echo "views: $(1) timing view at the $(2) corner against its layout"
+	@export VIEWS_CORNER=$(2) VIEWS_DESIGN=$(1) VIEWS_LIBS="$(3)" VIEWS_NETLIST=$(VIEWS)/$(1)/$(1).v \
+	  VIEWS_SPEF=$(VIEWS)/$(1)/$(1).spef VIEWS_SDC=$(if $(filter xbr_tile,$(1)),$(VIEWS_TILE_SDC),$(VIEWS_TOP_SDC)) \
+	  VIEWS_MODEL=$(4) VIEWS_TABLE=$(VIEWS_CHECKS)/lib/$(1)_$(2)_layout.txt \
+	  VIEWS_SKIP_PORTS="$(if $(filter hornby_xbr,$(1)),rst_n reg_rst_n)"; \
+	  VIEWS_SIDE=layout $(VIEWS_CHECK_LIB) > $(VIEWS_CHECKS)/lib/$(1)_$(2)_layout.log 2>&1 \
+	    || { tail -5 $(VIEWS_CHECKS)/lib/$(1)_$(2)_layout.log; exit 1; }; \
+	  VIEWS_SIDE=model $(VIEWS_CHECK_LIB) > $(VIEWS_CHECKS)/lib/$(1)_$(2)_view.log 2>&1; status=$$?; \
+	  grep -E "^(PASS|FAIL|  |LIB)" $(VIEWS_CHECKS)/lib/$(1)_$(2)_view.log; exit $$status
+endef
+
+views-check-lib:
+	$(call views_check_lib_run,xbr_tile,slow,$(VIEWS_LIBS_slow),$(VIEWS_TILE)/xbr_tile_slow.lib)
+	$(call views_check_lib_run,xbr_tile,typical,$(VIEWS_LIBS_typical),$(VIEWS_TILE)/xbr_tile_typical.lib)
+	$(call views_check_lib_run,xbr_tile,fast,$(VIEWS_LIBS_fast),$(VIEWS_TILE)/xbr_tile_fast.lib)
+	$(call views_check_lib_run,hornby_xbr,slow,$(VIEWS_LIBS_slow) $(VIEWS_TILE)/xbr_tile_slow.lib,$(VIEWS_TOP)/hornby_xbr_slow.lib)
+	$(call views_check_lib_run,hornby_xbr,typical,$(VIEWS_LIBS_typical) $(VIEWS_TILE)/xbr_tile_typical.lib,$(VIEWS_TOP)/hornby_xbr_typical.lib)
+	$(call views_check_lib_run,hornby_xbr,fast,$(VIEWS_LIBS_fast) $(VIEWS_TILE)/xbr_tile_fast.lib,$(VIEWS_TOP)/hornby_xbr_fast.lib)
+
+views-check-lib-bad:
+	@mkdir -p $(VIEWS_CHECKS)/cases
+	$(VIEWS_PYTHON) $(VIEWS_ROOT)/tests/cases/views_bad.py lib $(VIEWS_TILE)/xbr_tile_slow.lib \
+	  $(VIEWS_CHECKS)/cases/xbr_tile_slow_bad.lib
+	$(call views_expect_failure,lib_bad,"^FAIL arcs" "rst_n setup" "^LIB FAIL",\
+	  $(MAKE) -s -f $(VIEWS_ROOT)/scripts/views.mk VIEWS_CHECKS=$(VIEWS_CHECKS)/cases/lib_run \
+	  VIEWS_BAD_LIB=$(VIEWS_CHECKS)/cases/xbr_tile_slow_bad.lib views-check-lib-tile-bad-run)
+
+.PHONY: views-check-lib-tile-bad-run
+views-check-lib-tile-bad-run:
+	$(call views_check_lib_run,xbr_tile,slow,$(VIEWS_LIBS_slow),$(VIEWS_BAD_LIB))
+
+# Netlists against the RTL
+views-check-netlist: equivalence-views-tile equivalence-views-top
+
+views-check-netlist-bad:
+	@mkdir -p $(VIEWS_CHECKS)/cases
+	$(VIEWS_PYTHON) $(VIEWS_ROOT)/tests/cases/views_bad.py netlist $(VIEWS_TILE)/xbr_tile.v \
+	  $(VIEWS_CHECKS)/cases/xbr_tile_bad.v
+	$(call views_expect_failure,netlist_tile_bad,"$(VIEWS_EQUIVALENCE_DIFFERENCE)",\
+	  $(MAKE) -f $(VIEWS_ROOT)/scripts/views.mk equivalence-views-tile \
+	  VIEWS_EQUIVALENCE_TILE_NETLIST=$(VIEWS_CHECKS)/cases/xbr_tile_bad.v \
+	  VIEWS_EQUIVALENCE_TILE_DIR=$(VIEWS_CHECKS)/cases/equivalence_tile)
+	$(VIEWS_PYTHON) $(VIEWS_ROOT)/tests/cases/views_bad.py netlist $(VIEWS_TOP)/hornby_xbr.v \
+	  $(VIEWS_CHECKS)/cases/hornby_xbr_bad.v
+	$(call views_expect_failure,netlist_top_bad,"$(VIEWS_EQUIVALENCE_DIFFERENCE)",\
+	  $(MAKE) -f $(VIEWS_ROOT)/scripts/views.mk equivalence-views-top \
+	  VIEWS_EQUIVALENCE_TOP_NETLIST=$(VIEWS_CHECKS)/cases/hornby_xbr_bad.v \
+	  VIEWS_EQUIVALENCE_TOP_DIR=$(VIEWS_CHECKS)/cases/equivalence_top)
+
+# Chain definitions by shifting every chain of the final netlists from the definitions alone
+VIEWS_SCAN_WORK = $(VIEWS_CHECKS)/scan
+VIEWS_SCAN = $(SCAN_SIM) --work $(VIEWS_SCAN_WORK)
+
+views-check-chains:
+	$(VIEWS_SCAN)/tile --obj $(VIEWS_SCAN_WORK)/tile_obj --level tile --netlist $(VIEWS_TILE)/xbr_tile.v \
+	  --chains $(VIEWS_TILE)/xbr_tile_chains.txt
+	$(VIEWS_SCAN)/top --obj $(VIEWS_SCAN_WORK)/top_obj --level top --netlist $(VIEWS_TOP)/hornby_xbr.v \
+	  --tile-netlist $(VIEWS_TILE)/xbr_tile.v --chains $(VIEWS_TOP)/hornby_xbr_chains.txt
+
+# Run the shift simulation on a broken definition and insist that it fails on that chain alone:
+# name, chain, simulation arguments
+define views_chains_bad_run
+	@echo "views: chain definition $(1), whose chain $(2) must fail"
+	@$(VIEWS_SCAN)/$(1) $(3) > $(VIEWS_CHECKS)/cases/$(1).log 2>&1; status=$$?; \
+	  grep -E "^ +[0-9]+ +[0-9]+ |^SCAN" $(VIEWS_CHECKS)/cases/$(1).log; \
+	  $(SCAN_BAD) expect $(VIEWS_CHECKS)/cases/$(1).log $$status $(2)
+endef
+
+# Exchange two flops of tile chain 2, and invert the polarity of top chain 5 from its 3000th flop
+views-check-chains-bad:
+	@mkdir -p $(VIEWS_CHECKS)/cases
+	$(VIEWS_PYTHON) $(VIEWS_ROOT)/tests/cases/chains_bad.py swap $(VIEWS_TILE)/xbr_tile_chains.txt \
+	  $(VIEWS_CHECKS)/cases/xbr_tile_chains_bad.txt --chain 2 --first 40 --second 41
+	$(call views_chains_bad_run,chains_tile_bad,2,--obj $(VIEWS_SCAN_WORK)/tile_obj --level tile \
+	  --netlist $(VIEWS_TILE)/xbr_tile.v --chains $(VIEWS_CHECKS)/cases/xbr_tile_chains_bad.txt)
+	$(VIEWS_PYTHON) $(VIEWS_ROOT)/tests/cases/chains_bad.py flip $(VIEWS_TOP)/hornby_xbr_chains.txt \
+	  $(VIEWS_CHECKS)/cases/hornby_xbr_chains_bad.txt --chain 5 --first 3000
+	$(call views_chains_bad_run,chains_top_bad,5,--obj $(VIEWS_SCAN_WORK)/top_obj --level top \
+	  --netlist $(VIEWS_TOP)/hornby_xbr.v --tile-netlist $(VIEWS_TILE)/xbr_tile.v \
+	  --chains $(VIEWS_CHECKS)/cases/hornby_xbr_chains_bad.txt)
+	@echo "views: every broken chain definition failed on its own chain"

@@ -1,0 +1,64 @@
+#!/usr/bin/env python3
+# Broken hand-off views
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+
+def broken_lef(text):
+    # Move the first signal pin one layer up, close the keep-out on M1 and shorten the outline
+    pin = re.search(r"^  PIN (\S+)\n    DIRECTION \w+ ;\n    USE SIGNAL ;\n    PORT\n      LAYER M(\d+) ;", text, re.M)
+    if not pin:
+        sys.exit("bad case: no signal pin in the abstract")
+    start, end = pin.span(2)
+    text = text[:start] + str(int(pin.group(2)) + 1) + text[end:]
+    size = re.search(r"SIZE ([\d.]+) BY ([\d.]+) ;", text)
+    width, height = size.group(1), size.group(2)
+    text = text.replace(size.group(0), f"SIZE {width} BY {float(height) - 0.27:g} ;", 1)
+    obstruction = re.search(r"^    LAYER M1 ;\n((?:     RECT .*\n)+)", text, re.M)
+    if not obstruction:
+        sys.exit("bad case: no M1 obstruction in the abstract")
+    start, end = obstruction.span(1)
+    text = text[:start] + f"     RECT  0 0 {width} {height} ;\n" + text[end:]
+    print(f"bad case: {pin.group(1)} moved to M{int(pin.group(2)) + 1}, keep-out closed on M1, outline 0.27 um short")
+    return text
+
+
+def broken_lib(text):
+    # Promise 40 ps more setup slack at the first input arc than the layout has
+    arc = re.search(r"timing_type : setup_rising;\n(.*?)\n      }\n", text, re.S)
+    if not arc:
+        sys.exit("bad case: no setup arc in the view")
+    owner = re.findall(r"^    pin\(\"?([^\")]+)\"?\)", text[:arc.start()], re.M)
+    number = re.compile(r"-?\d+(?:\.\d+)?(?:e-?\d+)?")
+    body = re.sub(r"values\(([^;]*)\);", lambda table: number.sub(
+        lambda value: f"{float(value.group(0)) - 40:g}", table.group(0)), arc.group(1))
+    text = text[:arc.start(1)] + body + text[arc.end(1):]
+    print(f"bad case: setup arcs of {owner[-1] if owner else 'the first pin'} 40 ps short")
+    return text
+
+
+def broken_netlist(text):
+    # Turn the first two-input AND of the netlist into an OR
+    gate = re.search(r"^ AND2x2_ASAP7_75t_R (\S+)", text, re.M)
+    if not gate:
+        sys.exit("bad case: no AND2x2 in the netlist")
+    text = text[:gate.start()] + " OR2x2_ASAP7_75t_R" + text[gate.start() + len(" AND2x2_ASAP7_75t_R"):]
+    print(f"bad case: {gate.group(1)} is an OR2x2 instead of an AND2x2")
+    return text
+
+
+parser = argparse.ArgumentParser(description="Write a broken copy of a hand-off view")
+parser.add_argument("kind", choices=["lef", "lib", "netlist"])
+parser.add_argument("input", type=Path)
+parser.add_argument("output", type=Path)
+arguments = parser.parse_args()
+
+if not arguments.input.is_file():
+    sys.exit(f"bad case: no view {arguments.input}")
+source = arguments.input.read_text()
+result = {"lef": broken_lef, "lib": broken_lib, "netlist": broken_netlist}[arguments.kind](source)
+arguments.output.parent.mkdir(parents=True, exist_ok=True)
+arguments.output.write_text(result)
