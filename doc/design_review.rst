@@ -201,3 +201,54 @@ its findings here.
        holds them.
      - CI floorplan check, which holds the pins to the edge south of the
        keep-out.
+   * - C1
+     - The far tiles' clock runs are mostly wire and the top's own trees
+       mostly cells, so the top leads the far tiles by about 20 ps at SS and
+       74 ps at FF. The credit inputs of tiles 3 and 7 then have no window:
+       -6.8 ps of setup at SS and -19.5 ps of hold at FF.
+     - serious
+     - Clock repeaters every 60 um and the top's trees behind a loop of the
+       same repeaters. Open: not yet signed off on a routed layout.
+     - Runs P8 and P9.
+   * - C2
+     - The tile's outline missed the goal of 7,700 um2 at 7,823 um2, and the
+       utilization check allowed 5 points.
+     - minor
+     - Outline derived again at 50%, 7,115 um2; the check allows 2 points
+       and fails a case at 53.5%.
+     - Run T10.
+   * - C3
+     - A minimum input delay of 0 on the broadcast made hold repair add about
+       3,300 buffers a tile on its most crowded edge.
+     - serious
+     - A minimum of 35 ps, derived from the top's earliest arrival at FF.
+     - Run T10, with flat timing of a top on it still to run.
+   * - C4
+     - The top's static drop stood at 1.78% against 1.8%.
+     - minor
+     - M5 every 2.7 um over the spine. Open: not yet measured on a signed-off
+       layout.
+     - Runs P6 and P9.
+   * - C5
+     - The top's shift-window run counts each tile at its Liberty power only.
+     - minor
+     - Open; the project bounds the top with the tiles at four times their
+       shift-cycle power.
+     - ``make check-shift-ir``.
+   * - C6
+     - The flow counted port budgets without latches, which read 300 to
+       490 ps of false shift hold on credits and egress.
+     - serious
+     - The flow picks each clock's reference register as sign-off does.
+     - Flow timing on the P8 layout, run P9.
+   * - C7
+     - The top's global route after the clock tree keeps overflow at the
+       spine's mouth (34 tracks in P8, 46 in P9).
+     - minor
+     - Open; the wide routing rules that reserved tracks there are off.
+     - Run P9.
+   * - C8
+     - Four scan-path mutants survived, and the score rested on one proof.
+     - minor
+     - A scan-mode bench run; 30 of 30.
+     - Run B1.

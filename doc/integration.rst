@@ -183,34 +183,214 @@ sign-off command, which takes power over whole cycles only. It is bounded from
 the whole 5 ns shift cycle, 0.309% in the tile. The maps in
 ``doc/images/ir/`` are drawn by ``make ir-maps`` from those runs.
 
-Views
-=====
+Hand-off views
+==============
 
-``make views`` builds the hand-off views of both levels from a clean checkout
-after the layouts are complete. Each level's views land in
-``build/views/LEVEL/``.
+The block is handed over as two levels, the tile ``xbr_tile`` and the top
+``hornby_xbr``, each with its own set of views. ``make views`` writes them from
+the final databases of both levels into ``build/views/xbr_tile/`` and
+``build/views/hornby_xbr/``. Nothing that it writes is committed.
 
-=================== ================================= ==================================
-View                Top ``hornby_xbr``                Tile ``xbr_tile``
-=================== ================================= ==================================
-GDS                 ``hornby_xbr.gds`` (tiles merged)  ``xbr_tile.gds``
-LEF                 not built yet                      ``xbr_tile.lef``
-Liberty             not built yet                      ``xbr_tile_slow.lib``,
-                                                       ``xbr_tile_typical.lib``,
-                                                       ``xbr_tile_fast.lib``
-netlist             ``hornby_xbr.v``                   ``xbr_tile.v``
-SPEF                ``hornby_xbr.spef``                ``xbr_tile.spef``
-SDC                 ``hornby_xbr_func.sdc``,           ``xbr_tile_func.sdc``,
-                    ``hornby_xbr_shift.sdc``           ``xbr_tile_shift.sdc``
-chain definitions   ``hornby_xbr_chains.txt``          ``xbr_tile_chains.txt``
-IR maps             ``doc/images/ir/``,                ``doc/images/ir/``,
-                    ``make ir-maps``                   ``make ir-maps``
-=================== ================================= ==================================
+================= =========================== ==========================================
+View              ``xbr_tile``                ``hornby_xbr``
+================= =========================== ==========================================
+GDS               ``xbr_tile.gds``            ``hornby_xbr.gds``, with the eight tiles
+                                              merged
+LEF abstract      ``xbr_tile.lef``            ``hornby_xbr.lef``
+Liberty           ``xbr_tile_slow.lib``,      ``hornby_xbr_slow.lib``,
+                  ``xbr_tile_typical.lib``,   ``hornby_xbr_typical.lib``,
+                  ``xbr_tile_fast.lib``       ``hornby_xbr_fast.lib``
+netlist           ``xbr_tile.v``, with scan   ``hornby_xbr.v``, with scan, the tiles as
+                                              instances of ``xbr_tile``
+SPEF              ``xbr_tile.spef``           ``hornby_xbr.spef`` and
+                                              ``hornby_xbr_parasitics.tcl``
+SDC               ``xbr_tile_func.sdc``,      ``hornby_xbr_func.sdc``,
+                  ``xbr_tile_shift.sdc``      ``hornby_xbr_shift.sdc``
+chain definitions ``xbr_tile_chains.txt``     ``hornby_xbr_chains.txt``
+IR maps           ``ir/``, functional and     ``ir/``, functional and shift window,
+                  shift cycle, VDD and VSS    VDD and VSS
+================= =========================== ==========================================
 
-ASAP7 has one set of extraction rules, so one SPEF serves every corner. The
-top's own abstract (LEF and Liberty of the whole block) is not built yet.
-The SDC files are copies of the repository's ``constraints/`` files. Each
-Liberty view is written with one corner loaded, so the fast view carries the
-fast corner's clock-to-output. Each view's state at the time of hand-off is
-given by the runs table, and the block is not signed off until the sign-off
-run passes at both levels.
+``build/views/MANIFEST.txt`` names the commit that the views were built from,
+says whether the working tree was clean, names the two layout folders and
+lists every view with its SHA-256 checksum. Views built from a tree that is
+not clean must not be handed over.
+
+Building the views
+------------------
+
+The views are written from ``6_final`` of each level's flow, the top's GDS from
+``6_1_merged.gds``. To build them from another copy of the layouts, give the
+folders on the command line::
+
+    make views TILE_BASE=path/to/tile/results TOP_BASE=path/to/top/results
+
+The GDS, netlists, SPEF and SDC files are copies. The abstracts and timing
+views are written by the router from the routed databases, one corner in each
+session, because a session with several corners gives every view the slow
+corner's clock-to-output. The tile's timing views come first, since the top's
+view of each corner is written with the tile's view of the same corner in
+place of the tiles. The IR maps are copied from ``make ir-maps``, which is run
+first where the maps are missing.
+
+Abstracts
+---------
+
+The tile's abstract has its signal pins on M4 and M6 along the spine and outer
+edges and its supply pins on the M6 straps. M1 to M6 are obstructed over the
+whole outline except the keep-out at the spine-side north corner, which is
+left open on every layer for the process and voltage monitor.
+
+The top's abstract has its signal pins on M3, M4 and M5, obstructions on M1
+to M7 over the whole outline, and its VDD and VSS pins on the M8 and M9
+straps. M8 and M9 carry no obstruction, so that the chip's grid and bumps can
+connect anywhere on the straps. You must still route no signal over the block
+on M8 or M9.
+
+Timing views
+------------
+
+Each Liberty view is written with the clock port's source latency at zero and
+the level's own insertion delay inside every arc. The constraints are read
+without their ``set_driving_cell`` lines, which would otherwise add the input
+driver's delay to every arc. The tile's views are written from the
+constraints that the top was built with, and the top's views from the
+functional constraints.
+
+The arcs hold no timing derate. Apply the 5% OCV derate of the specification
+in your own constraints, as the block's constraints do.
+
+================= ============== ============== ==============
+Insertion delay   slow           typical        fast
+================= ============== ============== ==============
+tile              175 to 213 ps  125 to 153 ps  95 to 120 ps
+top               635 to 726 ps  451 to 542 ps  339 to 441 ps
+================= ============== ============== ==============
+
+The insertion delay of the top runs from its ``clk`` pin to its registers and
+to the tiles' registers. Your clock tree must deliver the ingress buffer's and
+the output queues' clock at that delay, or you must budget the difference.
+
+``hornby_xbr_parasitics.tcl`` reads the top's SPEF and then the tile's SPEF once
+for each tile, by its instance path (``read_spef -path u_tile0``). Run it from
+``build/views/hornby_xbr/`` after linking both netlists for flat timing.
+
+Read-back checks
+----------------
+
+Each view is read back against the layout that it was written from. Each
+check is a make target, and each has a case with a broken input that it must
+fail (``make views-check-bad``).
+
+========================= ===========================================================
+Target                    Check
+========================= ===========================================================
+``views-check-lef``       Each abstract against its GDS: outline, metal layers (none
+                          above M6 in the tile, M8 and M9 for supply alone at the
+                          top), every pin shape by name and layer against the
+                          layout's pin shapes and labels, every layout shape under an
+                          obstruction or pin of its layer, the tile's 12 um keep-out
+                          open in both, and no empty cell.
+``views-check-lib``       Each Liberty view against the timing of its netlist and
+                          SPEF at the same corner, port by port, on the worst setup
+                          and hold slack with every port delay counted from the
+                          clock's edge. The view may show at most 5 ps more slack
+                          than the layout and at most 25 ps less. The top's reset
+                          pins, timed by ``set_max_delay -ignore_clock_latency``, are
+                          left out.
+``views-check-netlist``   Each netlist proved equal to the RTL by the equivalence
+                          checker, with ``scan_en`` held at 0, at the top
+                          ``scan_mode`` too, and the tiles as black boxes compared at
+                          their pins. The top's copy feeds each chain's first lockup
+                          latch from ``scan_in`` as the RTL does, and the chain check
+                          covers the real link.
+``views-check-chains``    The scan shift simulation loads and unloads every chain of
+                          both netlists from the chain definitions alone.
+========================= ===========================================================
+
+Chain definitions
+-----------------
+
+The chain definitions are traced through the final netlists by
+``scripts/chains_write.py`` and say so in their heading. Each starts with the
+test protocol below, as comments, and then lists each chain: its ``scan_in``
+and ``scan_out`` bits, its number of flops and lockup latches, its polarity at
+``scan_out``, and then every cell in shift order, one a line::
+
+    chain 0 scan_in[0] scan_out[0] flops 5628 lockups 11 polarity +
+      1 flop clk scan_ph0 + u_errors.port_error[4]$_SDFF_PP0_
+      ...
+      - lockup clk scan_ph0 + g_chain[0].u_top_lockup.u_latch
+      269 flop clk scan_ph0 + u_tile0/beat_data_q[5]$_DFF_P_
+      ...
+      - gate - - + _05568_
+    end
+
+The columns of a cell line are its position (flops count from 1 at
+``scan_in``), its kind, its clock in functional mode and in shift, its
+polarity, and its instance path, in which ``/`` separates a tile from its own
+cells.
+
+The polarity is that of the bit at the cell's scan input against the bit
+applied at ``scan_in``. ASAP7's scan flop has only the inverted output QN, so
+every flop inverts the bit that it passes on, and the polarity alternates from
+flop to flop. A flop of polarity ``-`` holds the complement of the bit that
+entered at ``scan_in``. A lockup latch passes its bit unchanged.
+
+Top-level chain ``k`` runs through the top's chain ``k``, in three segments on
+the core, register and core clocks with a lockup latch between them, then
+through tile chain ``k`` of tiles 0, 6, 1, 7, 2, 4, 3 and 5, with a lockup latch
+after the top's chain and after each tile. Chains 0 to 2 hold 5,628 flops and
+end with polarity ``+``. Chains 3 to 7 hold 5,627 flops and end with polarity
+``-``. Each tile chain holds 670 flops.
+
+Test protocol
+-------------
+
+You enter shift as follows:
+
+#. Stop ``clk``, ``reg_clk`` and ``scan_clk`` low. The clock multiplexers are
+   static gates and switch without a glitch only while both of their clocks
+   are stopped.
+#. Raise ``scan_mode``, with ``scan_clk`` low for at least 5 ns before and
+   after the change.
+#. Run ``scan_clk`` at 1.25 ns. The shift counter is held clear while
+   ``scan_mode`` is 0, so the first rising edge of ``scan_clk`` raises
+   ``scan_ph0``.
+
+Four ``scan_clk`` rising edges form one 5 ns round, E1 to E4, which raise
+``scan_ph0`` to ``scan_ph3`` in turn. Each chain moves by one flop in each
+round. ``scan_en`` is sampled at E4 and holds for the four edges of the next
+round, so you change it one round ahead. The ``scan_en`` flop is cleared on
+entry, so the first round after entry always captures.
+
+To load a pattern, present on ``scan_in[k]`` the bit for the last flop of
+chain ``k`` first and the bit for flop 1 last, one bit a round, from 2.0 ns
+after one E1 until the next E1. To place value ``v`` in a flop of polarity
+``p``, present ``v`` where ``p`` is ``+`` and its complement where ``p`` is
+``-``. Chains shorter than the longest are padded at their start with bits
+that you don't care about.
+
+To capture, hold ``scan_en`` low for one round, and raise it again before the
+next E4.
+
+To unload, keep shifting. ``scan_out[k]`` is sampled at E1. The bit that E4 of
+round ``r`` moves into a chain's last flop is seen at E1 of round ``r + 2``, and
+the following flops come out one a round. A flop of polarity ``p`` that holds
+``b`` shows at ``scan_out`` the value ``b`` where ``p`` equals the chain's
+polarity at ``scan_out``, and its complement where they differ. The unload of
+one pattern overlaps the load of the next.
+
+You leave shift by stopping ``scan_clk`` low after an E4, lowering
+``scan_mode`` with ``scan_clk`` low for 5 ns on each side, and applying both
+resets at their minimum lengths before any functional traffic.
+
+Test time
+---------
+
+A load of the longest chain takes 5,628 rounds of 5 ns, 28.14 us. With one
+capture round, a pattern takes 5,629 rounds, 28.145 us. A test of ``N``
+patterns takes the entry round, ``N`` loads with their captures, and one last
+unload of 5,628 rounds with the two rounds of output lag, about
+``(N + 1) x 28.15`` us. 1,000 patterns take about 28.2 ms. The shortest chains
+are one flop shorter, so their first bit is a pad bit.

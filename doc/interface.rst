@@ -443,7 +443,8 @@ Entry
 
 You enter ``shift`` as follows:
 
-#. Hold ``scan_clk`` low. ``clk`` and ``reg_clk`` may run or stop.
+#. Hold ``scan_clk``, ``clk`` and ``reg_clk`` low. A change of ``scan_mode`` while a clock runs can
+   pulse the multiplexed clocks.
 #. Raise ``scan_mode`` at least 5 ns after ``scan_clk`` falls, and keep
    ``scan_clk`` low for at least 5 ns after it.
 #. Run ``scan_clk`` at 1.25 ns.

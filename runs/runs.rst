@@ -27,4 +27,7 @@ P5     hornby_xbr    P4 layout, checks           -364      -          -51.5     
 P6     hornby_xbr    grid variants g1 to g6      -         -          -          0 placed       -         -
 P7     hornby_xbr    routed, t1 runs 1 to 8      -1.4      -          -4.3       -              -         -
 P8     hornby_xbr    routed, whole sign-off      -6.8      -26.5      -19.5      0 placed, 34   0         4,987
+B1     hornby_xbr    bench and mutants           -         -          -          -              -         -
+T10    xbr_tile      routed, whole sign-off      +33.3     0          +4.1       11             0         3,275
+P9     hornby_xbr    routed, ECO (flow timing)   -86       -          -14        8 placed, 46   -         -
 ====== ============= =========================== ========= ========== ========== ============== ========= ==========
