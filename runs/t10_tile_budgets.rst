@@ -21,8 +21,12 @@ allows 2 points instead of 5, and fails a case at 53.5%.
 The floorplan check first failed the rebuilt tile with one shape in the keep-out. The shape was the check's
 own: its wire walk joined the last point of one path to the first point of the next, which drew a diagonal
 box through the keep-out on ``scan_chain7_out``. The walk now starts each path afresh, and the bad case runs
-a real wire through the keep-out and must fail on it. The routing obstructions were also widened by
-0.144 um past the placement blockage before the cause was found, and stay so.
+a real wire through the keep-out and must fail on it. Before the cause was found, the routing obstructions
+were widened by 0.144 um past the placement blockage, and T10 was built so (commit 56f8705). On the placed
+tile that widening cut off the rails of the end cells of the rows beside the keep-out (PSM-0069 in the CI
+floorplan check), so the next commit returns the obstructions to the keep-out itself. The tile built without
+the widening (T10a, same outline, pins and budgets) passed every floorplan item on its routed layout once the
+check's wire walk was mended; its sign-off run has not been made.
 
 ===================================== ==================== ====================
 Figure                                T8                   T10

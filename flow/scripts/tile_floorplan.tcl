@@ -21,13 +21,10 @@ puts [format "Tile: keep-out %.3f %.3f %.3f %.3f" [expr {double($keepout_x1) / $
 # Block placement in the keep-out
 odb::dbBlockage_create $block $keepout_x1 $keepout_y1 $keepout_x2 $keepout_y2
 
-# Block every tile layer in the keep-out and a little beyond it
-# The routing obstructions reach 0.144 um (four M2 tracks) past the placement blockage on the two inner
-# sides, so that no wire or via enclosure of the cells beside it meets the keep-out's edge.
-set halo [expr {round(0.144 * $dbu)}]
+# Block every tile layer in the keep-out
 foreach layer_name {M1 M2 M3 M4 M5 M6} {
   odb::dbObstruction_create $block [$tech findLayer $layer_name] \
-    [expr {$keepout_x1 - $halo}] [expr {$keepout_y1 - $halo}] $keepout_x2 $keepout_y2
+    $keepout_x1 $keepout_y1 $keepout_x2 $keepout_y2
 }
 
 # Shorten the rows that run into the keep-out
