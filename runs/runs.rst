@@ -30,4 +30,5 @@ P8     hornby_xbr    routed, whole sign-off      -6.8      -26.5      -19.5     
 B1     hornby_xbr    bench and mutants           -         -          -          -              -         -
 T10    xbr_tile      routed, whole sign-off      +33.3     0          +4.1       11             0         3,275
 P9     hornby_xbr    routed, ECO (flow timing)   -86       -          -14        8 placed, 46   -         -
+T11    xbr_tile      routed, whole sign-off      +33.3     0          +4.1       8              0         3,275
 ====== ============= =========================== ========= ========== ========== ============== ========= ==========

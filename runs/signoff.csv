@@ -24,19 +24,21 @@ hornby_xbr-func,wire_length_um,1.38298e+06
 xbr_tile-func,bench_beat_latency_max_cycles,6
 xbr_tile-func,bench_grant_latency_max_cycles,7
 xbr_tile-func,bench_permutation_throughput_pct,100
+xbr_tile-func,bench_shift_cycle_end_ns,971.885
+xbr_tile-func,bench_shift_cycle_start_ns,966.885
 xbr_tile-func,bench_shift_window_end_ns,968.76
 xbr_tile-func,bench_shift_window_start_ns,967.51
 xbr_tile-func,bench_workload_end_ns,2221.94
 xbr_tile-func,bench_workload_start_ns,177.141
-xbr_tile-func,cell_area_um2,3536.2
-xbr_tile-func,core_area_um2,7407.11
-xbr_tile-func,die_area_um2,7823.28
+xbr_tile-func,cell_area_um2,3275.22
+xbr_tile-func,core_area_um2,6718.46
+xbr_tile-func,die_area_um2,7115.04
 xbr_tile-func,excepted_endpoints,0
 xbr_tile-func,exceptions,1
-xbr_tile-func,hold_slack_ns,0.007126
+xbr_tile-func,hold_slack_ns,0.004092
 xbr_tile-func,period_ns,0.853333
-xbr_tile-func,power_mw,11.6079
-xbr_tile-func,setup_slack_ns,0.035556
+xbr_tile-func,power_mw,10.5348
+xbr_tile-func,setup_slack_ns,0.033256
 xbr_tile-func,synth_cells,14562
 xbr_tile-func,timed_endpoints,27356
-xbr_tile-func,wire_length_um,145252
+xbr_tile-func,wire_length_um,147195
