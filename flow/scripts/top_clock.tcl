@@ -97,6 +97,16 @@ foreach port {clk reg_clk} {
   clock_buffer $::env(TOP_CLOCK_BUFFER) $port ${port}_pin_buffer $foot_x [expr {$foot_y - 1.0}]
 }
 
+# Give each tile's clock run its own track up the spine
+# The eight runs stand TOP_CLOCK_TRUNK_PITCH apart, so that they do not all cross the crowded spine mouth in
+# one gcell. The pads in front of a run and its lockup branch start at the run's own x, so that they do
+# not pile up at the multiplexers.
+set trunk_index 0
+foreach tile $tiles {
+  set tile_trunk_x($tile) [expr {$foot_x + ($trunk_index - ([llength $tiles] - 1) / 2.0) * $::env(TOP_CLOCK_TRUNK_PITCH)}]
+  incr trunk_index
+}
+
 # Find each tile's multiplexer and split off the lockup latches
 # A tile's clock also opens the lockup latches after its chains, which sit by the next tile's scan inputs.
 # They get a branch of their own from the multiplexer, so that the repeaters up the spine drive the tile pin alone.
@@ -113,7 +123,7 @@ foreach tile $tiles {
   }
   if {[llength $latches]} {
     set branch [$block findInst [get_full_name [clock_buffer $buffer_cell $latches ${tile}_lockup_clock \
-      $foot_x [expr {$foot_y + 1.0}]]]]
+      $tile_trunk_x($tile) [expr {$foot_y + 1.0}]]]]
     lappend tree_nets [[$branch findITerm Y] getNet]
     lappend late_roots [list $branch clk [lmap pin $latches {get_full_name $pin}]]
   }
@@ -122,13 +132,10 @@ foreach tile $tiles {
 # Repeat each tile's clock up the spine
 # The repeaters follow the middle of the spine up to the row of the tile's clock pin and then turn to the
 # pin, one at the foot and then one every TOP_CLOCK_STAGE microns at most. The one at the foot keeps the
-# long wires off the multiplexer and off the pads put in front of it. The eight runs stand
-# TOP_CLOCK_TRUNK_PITCH apart, so that they do not all cross the crowded spine mouth in one gcell.
+# long wires off the multiplexer and off the pads put in front of it.
 set stage $::env(TOP_CLOCK_STAGE)
-set trunk_index 0
 foreach tile $tiles {
-  set trunk_x [expr {$foot_x + ($trunk_index - ([llength $tiles] - 1) / 2.0) * $::env(TOP_CLOCK_TRUNK_PITCH)}]
-  incr trunk_index
+  set trunk_x $tile_trunk_x($tile)
   set pin_box [[[$block findInst $tile] findITerm clk] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
@@ -275,7 +282,7 @@ for {set round 1} {$round <= 20} {incr round} {
   set padded 0
   foreach tile $tiles arrival $arrivals {
     if {$reference - $arrival > $::env(TOP_CLOCK_STEP)} {
-      set pad [clock_buffer $pad_cell $first($tile) ${tile}_clock_pad $foot_x $foot_y]
+      set pad [clock_buffer $pad_cell $first($tile) ${tile}_clock_pad $tile_trunk_x($tile) $foot_y]
       set first($tile) [input_pin [$block findInst [get_full_name $pad]]]
       incr padded
     }
@@ -329,7 +336,8 @@ set insertion [tile_insertion_delay $view]
 set target [expr {$latest(slow) + $insertion - $::env(TOP_CLOCK_LEAD)}]
 puts [format "Clock: tile insertion delay %.1f ps, so the late trees aim at %.1f ps" $insertion $target]
 # The pads of the core and register trees go after their loops, beside the trees' roots, where each pad
-# drives a short wire and takes a small step.
+# drives a short wire and takes a small step. Every late pad starts at its root's x: in P9 and P10's first
+# runs they all started at the multiplexers and were legalized into a pile that reached the spine's mouth.
 foreach mux $top_roots {
   lappend late_roots [list $loop_end($mux) $mux_clock($mux) {}]
 }
@@ -342,10 +350,12 @@ proc late_latency {clock pins} {
 foreach root $late_roots {
   lassign $root driver clock pins
   set before [late_latency $clock $pins]
+  set root_box [$driver getBBox]
+  set root_x [expr {([$root_box xMin] + [$root_box xMax]) / 2.0 / $dbu}]
   set pads 1
   while {$pads > 0} {
     for {set index 0} {$index < $pads} {incr index} {
-      clock_buffer $pad_cell [[[$driver findITerm Y] getNet] getName] late_clock_pad $foot_x $foot_y
+      clock_buffer $pad_cell [[[$driver findITerm Y] getNet] getName] late_clock_pad $root_x $foot_y
     }
     estimate_parasitics -placement
     set after [late_latency $clock $pins]

@@ -127,7 +127,14 @@ foreach root $roots {
     }
   }
   set mean [mean $times]
-  set count [expr {int(round(($aim - $mean) / $pad_delay))}]
+  # The top's own trees launch the broadcast up the spine, whose far tiles leave it the least setup margin,
+  # so they stand at their aim or up to one pad before it, never after. In P10 the third round rounded
+  # 14.9 ps short of the aim up to one 25 ps pad, and the far tiles' broadcast setup fell from -2.9 to -31 ps.
+  if {[$root getName] in {u_test_clock.u_core_mux.u_select u_test_clock.u_register_mux.u_select}} {
+    set count [expr {int(floor(($aim - $mean) / $pad_delay))}]
+  } else {
+    set count [expr {int(round(($aim - $mean) / $pad_delay))}]
+  }
   set net [[$root findITerm Y] getNet]
   set loads {}
   foreach iterm [$net getITerms] {

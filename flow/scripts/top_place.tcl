@@ -125,6 +125,16 @@ foreach bterm [$block getBTerms] {
 }
 set registers [concat [first_registers $inputs forward] [first_registers $outputs back]]
 
+# Add the rest of the register block, the error flags, the reset synchronizers and the test clocking
+# Their inner registers, such as the OUT_ENABLE synchronizers, reach no pin in one step and stood free in
+# P10's first runs, at the spine's foot beside the lowest west tile, where their logic crowded the trunks'
+# turn into that tile (9 tracks of overflow).
+foreach inst [$block getInsts] {
+  if {[regexp {^u_(regs|errors|reset|test_clock)\.} [$inst getName]] && [[$inst getMaster] isSequential]} {
+    lappend registers $inst
+  }
+}
+
 # Keep them in the strip
 set region [odb::dbRegion_create $block south_strip]
 $region setRegionType INCLUSIVE
@@ -138,3 +148,66 @@ foreach inst [lsort -unique $registers] {
   incr count
 }
 puts [format "Top: %d other registers guided into the south strip" $count]
+
+# Keep the logic of the strip's registers in the strip too
+# The regions are fences to the placer, so a cell in none of them may stand only outside all of them. The
+# synthesized logic next to the slices, the register block and the south pins lost its hierarchy in
+# synthesis and so joined no slice: in P9 nearly all of it stood above the strip, in the band at the spine's
+# mouth that is kept for the broadcast bits turning north and in the spine's first rows, and crowded their
+# turn there (46 tracks of global-route overflow). A cell joins the strip when it is wired to a cell of a
+# slice or of the strip, or to a south pin. The buffers of the egress and credit pins on the west and east
+# edges and the cells wired to them stay free, since they belong beside those pins, and so do the cells wired
+# to tiles and loose cells alone, such as the lockup latches between tiles. The spine's own repeaters and the
+# clock structure are built later.
+proc is_loose {inst} {
+  set master [$inst getMaster]
+  expr {[$inst getRegion] eq "NULL" && ![$master isBlock] && ![$inst isFixed] && [$master getType] eq "CORE"}
+}
+set strip_bottom [expr {[$core yMin] + round($::env(TOP_SLICE_HEIGHT) * $dbu)}]
+set side_cells {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [[$bterm getBBox] yMin] < $strip_bottom} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    dict set side_cells [[$iterm getInst] getName] 1
+  }
+}
+set joined {}
+set kept 0
+foreach inst [$block getInsts] {
+  if {![is_loose $inst]} {
+    continue
+  }
+  set beside_pin [dict exists $side_cells [$inst getName]]
+  set in_strip 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      if {[[$bterm getBBox] yMin] < $strip_bottom} {
+        set in_strip 1
+      }
+    }
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {[dict exists $side_cells [$other_inst getName]]} {
+        set beside_pin 1
+      } elseif {$other_inst ne $inst && [$other_inst getRegion] ne "NULL"} {
+        set in_strip 1
+      }
+    }
+  }
+  if {$beside_pin || !$in_strip} {
+    incr kept
+    continue
+  }
+  lappend joined $inst
+}
+foreach inst $joined {
+  $region addInst $inst
+}
+puts [format "Top: %d other cells guided into the south strip, %d left free" [llength $joined] $kept]
