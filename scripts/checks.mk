@@ -118,8 +118,8 @@ check-flat-timing-bad:
 	$(call expect_failure,flat_timing_bad,flat_hold,$(CASE) FLAT_REPORT=$(CHECKS_WORK)/cases/flat_timing_bad.rpt $(FLAT))
 
 # Static drop maps of both levels in both power cases
-# The top's shift map is drawn from check-shift-ir's bounded estimate, since its sign-off shift runs lack the tiles' power.
-IR_RUNS ?= $(CHECKS_ROOT)/build/signoff/hornby_xbr-func $(CHECKS_WORK)/hornby_xbr-shiftbound \
+# The top's shift map is the sign-off shift run's own, with each tile at its window power bound.
+IR_RUNS ?= $(foreach case,func shift,$(CHECKS_ROOT)/build/signoff/hornby_xbr-$(case)) \
   $(foreach case,func shiftcycle,$(CHECKS_ROOT)/build/signoff/xbr_tile-$(case))
 
 IR_MAP = $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/ir_map.py
@@ -131,27 +131,22 @@ ir-maps-bad:
 	$(call expect_failure,ir_map_bad,ir_map,$(IR_MAP) --out $(CHECKS_WORK)/cases/ir $(CHECKS_ROOT)/tests/cases/ir_bad)
 
 # Busiest stagger window of shift, bounded from the whole shift cycle's run
+# The sign-off command takes power over whole cycles of the busiest clock only, and the tile's busiest clock
+# in shift is its 5 ns shift cycle, so the tile's 1.25 ns window is bounded here from the cycle's run. The
+# same bound is written as the tile's power for the top's sign-off shift run, whose own window holds whole
+# scan_clk cycles.
 .PHONY: check-shift-ir check-shift-ir-bad
 
-# The top's sign-off shift runs see the tiles' Liberty power only, because a tile's window power cannot be
-# measured there. The top is therefore solved by the flow's estimate, each tile at four times its shift-cycle
-# power and the top's own cells at their functional power, which is far above their power in shift.
-SHIFT_IR_TOP_REPORTS = $(CHECKS_ROOT)/build/flow/hornby_xbr/reports/asap7/hornby_xbr/base/ir_6_final
+TILE_WINDOW_POWER ?= $(CHECKS_WORK)/xbr_tile_window_power.toml
 
 check-shift-ir:
 	@mkdir -p $(CHECKS_WORK)
 	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_shift_window_ir.py $(CHECKS_ROOT)/build/signoff/xbr_tile-shiftcycle/report.json \
-	  --limit-pct 0.6 --bound-json $(CHECKS_WORK)/tile_shift_bound.json
-	$(MAKE) -f $(CHECKS_ROOT)/flow/top.mk flow-top-ir TOP_IR_STAGE=6_final TOP_IR_TILE_REPORT=$(CHECKS_WORK)/tile_shift_bound.json
-	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_shift_window_ir.py --limit-pct 1.8 \
-	  --estimate $(SHIFT_IR_TOP_REPORTS)/VDD.log $(SHIFT_IR_TOP_REPORTS)/VSS.log
-	mkdir -p $(CHECKS_WORK)/hornby_xbr-shiftbound/ir
-	cp $(SHIFT_IR_TOP_REPORTS)/VDD.voltage.csv $(SHIFT_IR_TOP_REPORTS)/VSS.voltage.csv $(CHECKS_WORK)/hornby_xbr-shiftbound/ir/
+	  --limit-pct 0.6 --bound-toml $(TILE_WINDOW_POWER) --macro xbr_tile
 
 check-shift-ir-bad:
 	@if $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_shift_window_ir.py $(CHECKS_ROOT)/tests/cases/shift_ir_bad/report.json --limit-pct 0.6; then \
 	  echo "check-shift-ir-bad: the check passed a window over its limit"; exit 1; fi
-	@if $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_shift_window_ir.py --limit-pct 1.8 \
-	  --estimate $(CHECKS_ROOT)/tests/cases/shift_ir_bad/estimate.log; then \
-	  echo "check-shift-ir-bad: the check passed an estimate over its limit"; exit 1; fi
+	@if $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_shift_window_ir.py $(CHECKS_ROOT)/tests/cases/shift_ir_bad/no_drop.json --limit-pct 0.6; then \
+	  echo "check-shift-ir-bad: the check passed a report without a drop figure"; exit 1; fi
 	@echo "check-shift-ir-bad: failed as it should"
