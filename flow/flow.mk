@@ -1,7 +1,7 @@
 # Place-and-route targets
 
 FLOW_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-FLOW_CORES ?= 6
+FLOW_CORES ?= 8
 
 include $(FLOW_ROOT)/tools/tools.mk
 
@@ -135,14 +135,15 @@ flow-tile-abstract:
 	    RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/tile_abstract.tcl RUN_LOG_NAME_STEM=tile_abstract_$$corner || exit 1; \
 	done
 
-# Draw the routed tile
+# Draw the routed tile, small enough to keep beside the top's picture
 TILE_VIEWER ?= openroad
+TILE_IMAGE_WIDTH ?= 240
 TILE_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 TILE_IMAGE_LEFS = $(TILE_LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(TILE_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 flow-tile-image: $(TILE_RESULTS)/6_final.def
 	@echo "flow: picture of the routed tile"
-	IMAGE_DEF=$< IMAGE_FILE=$(TILE_WORK)/xbr_tile_routed.png IMAGE_LEFS="$(TILE_IMAGE_LEFS)" QT_QPA_PLATFORM=offscreen \
+	IMAGE_DEF=$< IMAGE_FILE=$(TILE_WORK)/xbr_tile_routed.png IMAGE_WIDTH=$(TILE_IMAGE_WIDTH) IMAGE_LEFS="$(TILE_IMAGE_LEFS)" QT_QPA_PLATFORM=offscreen \
 	  $(TILE_VIEWER) -exit -no_splash -gui $(FLOW_ROOT)/flow/scripts/tile_image.tcl
 
 flow-tile-clean:

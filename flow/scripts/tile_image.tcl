@@ -18,7 +18,7 @@ file delete -force $image
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
-save_image -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] -width 500 $image
+save_image -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] -width $::env(IMAGE_WIDTH) $image
 if {![file exists $image]} {
   error "No picture written to $image"
 }
