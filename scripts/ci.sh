@@ -40,7 +40,9 @@ signoff_step() {
 
 # Function checks of both levels
 step function_tile signoff_step "$out/function_tile" signoff/xbr_tile.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_tile_function -j 4
-step function_top signoff_step "$out/function_top" signoff/hornby_xbr.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top_function -j 4
+# CI builds no top layout, so the top's runs name no feed points.
+no_layout=(-D sources=signoff/hornby_xbr_no_layout.toml)
+step function_top signoff_step "$out/function_top" signoff/hornby_xbr.toml "${no_layout[@]}" --only lock,design,bench,coverage,mutants --out build/ci/signoff_top_function -j 4
 
 # Four-state check after reset and the FIFO depth limits
 step xcheck make sim-xcheck
@@ -57,7 +59,7 @@ step equivalence_tile make equivalence-tile-placed
 
 # Constraints and taps before routing
 step early_tile signoff_step "$out/early_tile" signoff/xbr_tile.toml --early build/flow/xbr_tile/results/asap7/xbr_tile/base/3_place.def --out build/ci/signoff_tile_early -j 4
-step early_top signoff_step "$out/early_top" signoff/hornby_xbr.toml --early build/synth/hornby_xbr/synth.v --out build/ci/signoff_top_early -j 4
+step early_top signoff_step "$out/early_top" signoff/hornby_xbr.toml "${no_layout[@]}" --early build/synth/hornby_xbr/synth.v --out build/ci/signoff_top_early -j 4
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

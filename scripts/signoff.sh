@@ -75,13 +75,14 @@ together \
   "signoff_top signoff run signoff/hornby_xbr.toml -j 7 --out build/signoff/hornby_xbr-func" \
   "signoff_top_shift signoff run signoff/hornby_xbr.toml -j 7 -D variant=shift $shift_run -D window=shift_window -D tile_power=build/checks/xbr_tile_window_power.toml --out build/signoff/hornby_xbr-shift"
 
-# Targets that the sign-off command does not measure
-step scan_shift make scan-sim
-step skew make check-skew
-step flat_timing make check-flat-timing
-step utilization make check-utilization
-step slvt make check-slvt
-step ir_maps make ir-maps
+# Targets that the sign-off command does not measure, side by side, since each writes its own files
+together \
+  "scan_shift make scan-sim" \
+  "skew make check-skew" \
+  "flat_timing make check-flat-timing" \
+  "utilization make check-utilization" \
+  "slvt make check-slvt" \
+  "ir_maps make ir-maps"
 
 echo "signoff: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -1,8 +1,8 @@
 # Hornby-XBR top
 
-# The bump feed points follow the layout, so they are read from the file that the floorplan writes beside it,
-# and the tiles' power comes from the file that tile_power names.
-include = ["signoff/hornby_xbr.limits.toml", "$layout/power_sources.toml", "$tile_power"]
+# The bump feed points follow the layout, so they are read from the file that the floorplan writes beside it
+# (sources), and the tiles' power comes from the file that tile_power names.
+include = ["signoff/hornby_xbr.limits.toml", "$sources", "$tile_power"]
 design = "design.json"
 patience = 3
 
@@ -24,6 +24,7 @@ tile_power = "signoff/hornby_xbr_tile_power.toml"
 # Tile views from the tile flow, and the top's layout
 tile_views = "build/flow/xbr_tile/results/asap7/xbr_tile/base"
 layout = "build/flow/hornby_xbr/results/asap7/hornby_xbr/base"
+sources = "$layout/power_sources.toml"
 
 [files]
 synth = "build/synth/hornby_xbr/synth.v"
