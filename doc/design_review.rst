@@ -208,8 +208,10 @@ its findings here.
        -6.8 ps of setup at SS and -19.5 ps of hold at FF.
      - serious
      - Clock repeaters every 60 um and the top's trees behind a loop of the
-       same repeaters. Open: not yet signed off on a routed layout.
-     - Runs P8 and P9.
+       same repeaters; the routed repair never pads the top's trees past
+       their aim. Fixed: sign-off passes setup and hold in both modes at
+       every corner, the credit inputs included.
+     - Runs P9 and P10.
    * - C2
      - The tile's outline missed the goal of 7,700 um2 at 7,823 um2, and the
        utilization check allowed 5 points.
@@ -222,31 +224,41 @@ its findings here.
        3,300 buffers a tile on its most crowded edge.
      - serious
      - A minimum of 35 ps, derived from the top's earliest arrival at FF.
-     - Run T10, with flat timing of a top on it still to run.
+       Flat timing of the P10 top at FF passes hold in both modes (+6.3 ps);
+       at SS it misses setup by 0.1 ps on one broadcast end in ``u_tile3``.
+     - Runs T10 and P10.
    * - C4
      - The top's static drop stood at 1.78% against 1.8%.
      - minor
-     - M5 every 2.7 um over the spine. Open: not yet measured on a signed-off
-       layout.
-     - Runs P6 and P9.
+     - M5 every 2.7 um over the spine. Fixed: 1.00% VDD and 1.15% VSS
+       functional, 0.84% and 0.90% in the shift window (sign-off).
+     - Runs P6 and P10.
    * - C5
      - The top's shift-window run counts each tile at its Liberty power only.
      - minor
-     - Open; the project bounds the top with the tiles at four times their
-       shift-cycle power.
-     - ``make check-shift-ir``.
+     - Fixed: the top's shift run counts each tile at its window bound
+       through the command's power setting for hardened blocks, so its
+       drop is the command's own; the tile's own window stays bounded by
+       ``make check-shift-ir``.
+     - Runs T11 and P10.
    * - C6
      - The flow counted port budgets without latches, which read 300 to
        490 ps of false shift hold on credits and egress.
      - serious
-     - The flow picks each clock's reference register as sign-off does.
-     - Flow timing on the P8 layout, run P9.
+     - The flow picks each clock's reference register as sign-off does; the
+       timers agree on functional setup (0.0 against 0.0 ps). Open: the
+       flow still reads up to 9.9 ps of shift hold missing on port paths
+       that sign-off passes.
+     - Flow timing on the P8 layout, runs P9 and P10.
    * - C7
      - The top's global route after the clock tree keeps overflow at the
        spine's mouth (34 tracks in P8, 46 in P9).
      - minor
-     - Open; the wide routing rules that reserved tracks there are off.
-     - Run P9.
+     - The strip's loose logic fenced into the strip and the clock pads
+       spread: 22 tracks after the tree, 14 after its repair, one track
+       each, none on a clock net. Open: detailed routing still starts from
+       those 14.
+     - Runs P9 and P10.
    * - C8
      - Four scan-path mutants survived, and the score rested on one proof.
      - minor

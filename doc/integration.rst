@@ -40,21 +40,21 @@ Each tile has a 12 x 12 um keep-out at its spine-side north corner for one
 process and voltage monitor, eight in all. The keep-outs hold no cells and no
 tile metal. The monitors are not part of the block's netlist. Each keep-out
 lies at the north-east corner of a west tile and at the north-west corner of
-an east tile. The tiles stand at these places on the 196.722 x 618.840 um die,
-each 56.592 x 138.240 um, with the east column mirrored about its vertical
+an east tile. The tiles stand at these places on the 191.538 x 592.920 um die,
+each 54.000 x 131.760 um, with the east column mirrored about its vertical
 axis:
 
 =========== ===================== ===================
 Tile        Lower-left corner      Spine-side edge
 =========== ===================== ===================
-``u_tile0`` (4.320, 49.728)        east, x = 60.912
-``u_tile1`` (4.320, 192.192)       east, x = 60.912
-``u_tile2`` (4.320, 334.848)       east, x = 60.912
-``u_tile3`` (4.320, 477.312)       east, x = 60.912
-``u_tile4`` (135.810, 49.728)      west, x = 135.810
-``u_tile5`` (135.810, 192.192)     west, x = 135.810
-``u_tile6`` (135.810, 334.848)     west, x = 135.810
-``u_tile7`` (135.810, 477.312)     west, x = 135.810
+``u_tile0`` (4.320, 49.728)        east, x = 58.320
+``u_tile1`` (4.320, 185.856)       east, x = 58.320
+``u_tile2`` (4.320, 321.792)       east, x = 58.320
+``u_tile3`` (4.320, 457.920)       east, x = 58.320
+``u_tile4`` (133.218, 49.728)      west, x = 133.218
+``u_tile5`` (133.218, 185.856)     west, x = 133.218
+``u_tile6`` (133.218, 321.792)     west, x = 133.218
+``u_tile7`` (133.218, 457.920)     west, x = 133.218
 =========== ===================== ===================
 
 Clocks
@@ -71,8 +71,9 @@ Clock         Period      Use at the boundary
 The port budgets count from the mean clock arrival at the block's registers.
 You must therefore clock the ingress buffer and the output queues so that
 their registers see ``clk`` at that mean arrival, or budget the difference.
-The block's insertion delay from the ``clk`` pin to that mean is pending the
-routed run at each corner.
+On the routed block of run P10 the mean clock arrival that the budgets count
+from stands 644.7 ps after the ``clk`` pin at SS, 460.8 ps at TT and 357.1 ps
+at FF, and the ``reg_clk`` mean 665.4, 474.0 and 366.4 ps after its pin.
 
 The budgets give the neighbours the following shares of a cycle.
 
@@ -169,19 +170,25 @@ Power
 
 The block has one supply pair, VDD and VSS, at 0.63 V at the slow corner. Its
 grid reaches M9, and VDD and VSS bumps alternate on a 45 um array over it, in
-5 columns and 14 rows with 35 bumps for each supply. The columns are centred
-on the die (x = 8.361 + 45 n um) and the rows set half a pitch off its centre
-(y = 16.92 + 45 n um, VDD where column and row add to an even number). Each
+4 columns and 13 rows with 26 bumps for each supply. The columns are set half a
+pitch off the die's centre (x = 28.269 + 45 n um) and the rows centred on it
+(y = 26.46 + 45 n um, VDD where column and row add to an even number). Each
 bump lands on a 16 um pad, and the chip's bumps must land on those pads.
-``power_sources.toml`` beside the top's layout lists the feed points.
+``power_sources.toml`` beside the top's layout lists the feed points, and the
+top's sign-off configuration reads them from there.
 
 The static drop is held to 1.8% at the top and 0.6% in each tile at the
 measured power, which gives 3% at 1.25 times that power. The functional case
-(sustained permutation traffic) reads 1.56% on VDD and 1.78% on VSS at the
-top and 0.334% in the tile. The busiest shift window cannot be measured by the
-sign-off command, which takes power over whole cycles only. It is bounded from
-the whole 5 ns shift cycle, 0.309% in the tile. The maps in
-``doc/images/ir/`` are drawn by ``make ir-maps`` from those runs.
+(sustained permutation traffic) reads 1.00% on VDD and 1.15% on VSS at the
+top (run P10) and 0.343% in the tile (run T11). The tile's busiest shift
+window cannot be measured by the sign-off command, which takes power over
+whole cycles of the tile's 5 ns phase only. It is bounded from the whole shift
+cycle: 0.401% in the tile, at 14.0 mW a tile (run T11, ``make
+check-shift-ir``). The top's shift window holds whole ``scan_clk`` cycles, so
+the sign-off command solves it, with each tile counted at that bound: 0.84% on
+VDD and 0.90% on VSS (run P10). The maps in ``doc/images/ir/`` are drawn by
+``make ir-maps`` from those runs; the tile's shift map is its whole shift
+cycle's, and the window bound is four times that drop.
 
 Hand-off views
 ==============
