@@ -270,12 +270,14 @@ in your own constraints, as the block's constraints do.
 ================= ============== ============== ==============
 Insertion delay   slow           typical        fast
 ================= ============== ============== ==============
-tile              175 to 213 ps  125 to 153 ps  95 to 120 ps
-top               635 to 726 ps  451 to 542 ps  339 to 441 ps
+tile              175 to 210 ps  124 to 148 ps  95 to 113 ps
+top               586 to 683 ps  420 to 506 ps  311 to 406 ps
 ================= ============== ============== ==============
 
-The insertion delay of the top runs from its ``clk`` pin to its registers and
-to the tiles' registers. Your clock tree must deliver the ingress buffer's and
+The figures are the views' shortest and longest clock tree paths at the
+smallest input slew, from the views of runs T11 and P10. The insertion delay
+of the top runs from its ``clk`` pin to its registers and to the tiles'
+registers. Your clock tree must deliver the ingress buffer's and
 the output queues' clock at that delay, or you must budget the difference.
 
 ``hornby_xbr_parasitics.tcl`` reads the top's SPEF and then the tile's SPEF once

@@ -93,7 +93,24 @@ On the final layout the flow's timing and sign-off's agree on functional setup (
 and within 0.7 ps on the first layout's worst path (-31.2 against -31.9 ps). In shift the flow still reads
 4 to 51 port paths with up to 9.9 ps of hold missing (``reg_ack`` from ``reg_req`` at SS, ``reg_wdata`` at
 TT, ``crd_return`` at FF), where sign-off passes every hold check of the mode; the cause of that pessimism
-was not found, and it costs hold cells that the routed repair inserts for the flow's view.
+was not found, and it costs hold cells that the routed repair inserts for the flow's view. Worst slack of
+each mode and corner on the final layout (``make -f flow/top.mk flow-top-mode-timing``, and the sign-off
+runs' slack group):
+
+======= ====== ================= =================
+Mode    Corner Setup, flow / SO  Hold, flow / SO
+======= ====== ================= =================
+func    SS     0.0 / 0.0         21.5 / 21.5
+func    TT     14.8 / 18.8       14.9 / 15.0
+func    FF     77.4 / 80.1       7.2 / 7.1
+shift   SS     210.9 / 210.5     -7.8 / 21.5
+shift   TT     535.8 / 535.6     -6.3 / 15.0
+shift   FF     701.1 / 701.1     -9.9 / 9.0
+======= ====== ================= =================
+
+The two timers agree within 0.4 ps on every worst path but functional setup at TT and FF (4.0 and 2.7 ps,
+the flow lower, on scan paths between tiles through lockup latches) and shift hold, where the flow's worst
+paths are port paths that sign-off does not list among its worst.
 
 Whole sign-off
 --------------

@@ -65,3 +65,8 @@ After detailed routing and three ECO rounds the flow's own timing over all corne
 The final stage, extraction and sign-off were not run on P9, so no sign-off figure comes from it, and the
 credit window is still open with P8's figures. Hold repair at the top still adds about 7,100 buffers (3,021 after the tree and 4,057 at global route), most of
 them on the ingress inputs and the egress outputs, whose minimum delays of 0 are the specification's.
+
+Correction, from run P10: the last slack figures of an ECO round are estimated on the global routes after
+detailed routing, not extracted. The next extraction is the measure: in P10 the third round ended its own
+report at -113.7 ps while the extracted final layout read 0.0 ps of setup. The -86 ps and -14 ps above are
+therefore estimates and say little about P9's routed layout, which was not extracted after its last round.
