@@ -3,7 +3,7 @@ Hornby-XBR integration notes
 =============================
 
 Hornby-XBR is delivered as one hard block, ``hornby_xbr``, of
-196.72 x 618.84 um in ASAP7 (the placed outline). It contains eight copies of the hardened tile
+191.538 x 592.920 um in ASAP7 (the die of run P10). It contains eight copies of the hardened tile
 ``xbr_tile`` and no other macros. The ingress buffer abuts its south edge,
 and the output-queue memories abut its west edge (outputs 0 to 15) and east
 edge (outputs 16 to 31). The block runs its core at 1.171875 GHz and its
@@ -12,8 +12,8 @@ register port at 100 MHz, and it is tested through eight scan chains on an
 
 The cycle behaviour at every pin is given in the interface specification.
 These notes cover what you need to place the block in the chip, clock it,
-reset it and test it. Figures marked as pending are filled in by the runs
-recorded in the runs table.
+reset it and test it. Each figure names the run that it comes from; the
+runs table keeps the record of each run.
 
 Placement and abutment
 ======================
@@ -403,3 +403,33 @@ patterns takes the entry round, ``N`` loads with their captures, and one last
 unload of 5,628 rounds with the two rounds of output lag, about
 ``(N + 1) x 28.15`` us. 1,000 patterns take about 28.2 ms. The shortest chains
 are one flop shorter, so their first bit is a pad bit.
+
+What is not signed off
+======================
+
+Both levels are judged by the sign-off command, and only its SIGNOFF PASS is
+signed off. The release run's verdicts and the open items with their figures
+are in the README, section Release 1.0. These parts of the hand-off rest on the
+project's own checks or stay open:
+
+- The tile's busiest 1.25 ns shift window. The sign-off command takes power
+  over whole cycles of the tile's 5 ns shift phase only, so it cannot judge
+  the window. The project's bound from the whole shift cycle stands in
+  (0.401% against 0.6%, run T11), and the top's shift run counts each tile at
+  that bound. The tile's shift map is the whole cycle's drop, not the window's.
+- Flat timing over the hierarchy (the project's own check, paths between
+  registers only) misses setup by 0.1 ps at SS on one broadcast end in
+  ``u_tile3`` (runs P10 and R1), where the sign-off command's hierarchical timing of
+  the same layout reads 0.0 ps. Budget at least that much in your own timing of
+  the switch.
+- The top's slow Liberty view states a minimum period of 878.1 ps, above the
+  853.3 ps clock, which seems to count the constraints' 26 ps of setup
+  uncertainty into the period. This was not checked path by path; time the
+  block's arcs at the period, not against that figure.
+- The Liberty read-back leaves out the top's reset pins, which the block's
+  constraints time with ``set_max_delay -ignore_clock_latency``.
+- The netlist's equivalence to the RTL holds the data pin of each chain's
+  first lockup latch at 0; the scan shift simulation covers that link.
+- The global route of each level ends with overflow left to detailed routing
+  (14 tracks at the top, 8 in the tile, runs P10, T11 and R1); detailed routing
+  clears both, and the sign-off command's routing and DRC checks pass.
