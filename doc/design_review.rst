@@ -211,7 +211,7 @@ its findings here.
        same repeaters; the routed repair never pads the top's trees past
        their aim. Fixed: sign-off passes setup and hold in both modes at
        every corner, the credit inputs included.
-     - Runs P9 and P10.
+     - Runs P9, P10 and R1.
    * - C2
      - The tile's outline missed the goal of 7,700 um2 at 7,823 um2, and the
        utilization check allowed 5 points.
@@ -225,8 +225,10 @@ its findings here.
      - serious
      - A minimum of 35 ps, derived from the top's earliest arrival at FF.
        Flat timing of the P10 top at FF passes hold in both modes (+6.3 ps);
-       at SS it misses setup by 0.1 ps on one broadcast end in ``u_tile3``.
-     - Runs T10 and P10.
+       at SS it misses setup by 0.1 ps on one broadcast end in ``u_tile3``
+       (open; a repair aimed at 3 ps closed it and broke a credit input's
+       setup by 0.2 ps in sign-off, so it was not adopted).
+     - Runs T10, P10, R1 and P11.
    * - C4
      - The top's static drop stood at 1.78% against 1.8%.
      - minor
@@ -258,7 +260,7 @@ its findings here.
        spread: 22 tracks after the tree, 14 after its repair, one track
        each, none on a clock net. Open: detailed routing still starts from
        those 14.
-     - Runs P9 and P10.
+     - Runs P9, P10 and R1.
    * - C8
      - Four scan-path mutants survived, and the score rested on one proof.
      - minor
