@@ -70,6 +70,9 @@ which passed in this run on the same GDS and RTL.
 Every figure equals the one recorded for T11 and P10 to the digits shown, and the ``record`` check passed in
 all four runs: the release rebuilt the same layouts from the committed scripts.
 
+The eight IR maps that R1 drew (``make ir-maps``) and its pictures of the routed tile and top are equal byte for
+byte to those committed in ``doc/images/`` from P10 and T11.
+
 Own checks::
 
     PASS skew_clk: 64.7 ps over 44723 registers ..., at most 100 ps                    (SS)
