@@ -114,5 +114,18 @@ commit and a clean tree::
 CI
 --
 
-CI (``.ci/run`` with an empty ``HOME``) ran in another clean clone of ``fc9b4d7`` while R1 built the top on
-8 threads: 11 steps passed, 0 failed, in 985 s (16 min 25 s), within the 20 minutes allowed.
+CI (``.ci/run`` with an empty ``HOME``) ran in clean clones, each time beside one layout run:
+
+============ =============================================== ============ ==================================
+Commit       Beside                                          Time         Result
+============ =============================================== ============ ==================================
+``fc9b4d7``  R1's top layout, 8 threads                      985 s        11 passed, 0 failed
+``b20366d``  run P12's routed repair, 4 threads              1,217 s      11 passed, 0 failed; over 20 min
+``b2090c0``  run P12's routed repair, 4 threads              458 s        11 passed, 0 failed
+============ =============================================== ============ ==================================
+
+With the steps one after another CI took 16 to 20 minutes and once went past the 20 minutes allowed; every
+step was 5 to 50% slower in the second run on a machine with a load average of about 3.5, and the cause of that
+spread was not found. Commit ``b2090c0`` runs the steps in four lanes side by side (the two function runs,
+the simulations, and synthesis with the tile's flow and the early checks), which brought CI to 458 s, set by
+the top's function run (458 s).
