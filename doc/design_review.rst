@@ -226,9 +226,11 @@ its findings here.
      - A minimum of 35 ps, derived from the top's earliest arrival at FF.
        Flat timing of the P10 top at FF passes hold in both modes (+6.3 ps);
        at SS it misses setup by 0.1 ps on one broadcast end in ``u_tile3``
-       (open; a repair aimed at 3 ps closed it and broke a credit input's
-       setup by 0.2 ps in sign-off, so it was not adopted).
-     - Runs T10, P10, R1 and P11.
+       (open in release 1.0; a repair aimed at 3 ps closed it and broke a
+       credit input's setup by 0.2 ps in sign-off; 1 ps more setup
+       uncertainty at the tiles' clock pins in the repair closed it with
+       sign-off's timing checks passing, after the release).
+     - Runs T10, P10, R1, P11 and P12.
    * - C4
      - The top's static drop stood at 1.78% against 1.8%.
      - minor

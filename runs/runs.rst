@@ -34,4 +34,5 @@ T11    xbr_tile      routed, whole sign-off      +33.3     0          +4.1      
 P10    hornby_xbr    routed, whole sign-off      +0.0      0          +7.1       3 placed, 22   0         4,984
 R1     both          release, top figures        +0.0      0          +7.1       3 placed, 22   0         4,984
 P11    hornby_xbr    routed, ECO margin 3 ps     -0.2      -0.2       +6.4       -              -         -
+P12    hornby_xbr    routed, ECO tile pins 1 ps  +0.0      0          +6.3       -              -         -
 ====== ============= =========================== ========= ========== ========== ============== ========= ==========
