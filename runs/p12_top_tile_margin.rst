@@ -39,6 +39,9 @@ Figure                                         R1 (as P10)        P11           
 ============================================== ================== ================== ==================
 flat timing, func SS, setup                    -0.1 ps, 1 end     0.0 ps, 0 ends     0.0 ps, 0 ends
 flat timing, func SS, hold                     +21.5 ps           +21.4 ps           +20.0 ps
+flat timing, shift SS, setup                   +209.7 ps          +168.7 ps          +170.1 ps
+flat timing, func FF, setup / hold             +81.1 / +6.3 ps    +81.9 / +6.3 ps    +82.1 / +6.3 ps
+flat timing, shift FF, setup / hold            +702.2 / +6.3 ps   +697.7 / +6.3 ps   +697.9 / +6.3 ps
 sign-off slack, setup (worst of all)           0.0 ps             -0.2 ps            0.0 ps
 sign-off slack, hold (worst of all)            +7.1 ps            +6.4 ps            +6.3 ps
 sign-off slack / clocks / electrical           pass               fail / - / -       pass / pass / pass
@@ -61,5 +64,23 @@ Decision
 P12 closes the flat-timing miss and keeps sign-off's timing checks passing, on these three groups. It is not
 release 1.0, whose release run R1 rebuilt P10's layout from commit ``fc9b4d7``; a release with it needs the
 line in the repair's constraints, a whole sign-off of both power cases with ``--record``, and a release run
-from a clean checkout. Whole sign-off runs of P12 in both power cases were started after these figures; their
-outcome follows below where they ended before this record was written.
+from a clean checkout. Whole sign-off runs of P12 followed, in both power cases, side by side with ``-j 7`` each, under the names
+``hornby_xbr-p12`` and ``hornby_xbr-p12shift`` (``-D variant=... -D layout=...p12``, the shift case with the
+settings of ``make signoff``). Having no rows in ``runs/signoff.csv`` under those names, their ``record``
+check can only fail; every other check is judged as in a release run.
+
+Shift power case::
+
+    ERROR record       0 of 1 items passed
+          error run: runs/signoff.csv has no row for hornby_xbr-p12shift: run once with --record, and commit it
+    SIGNOFF FAIL hornby_xbr-p12shift (not signed off): 29 passed; failed: record; not applicable: frozen,
+    antenna, rebuilt, faults
+    figures: ... cell_area_um2=4980.8 power_mw=113.75 setup_slack_ns=0 hold_slack_ns=0.006323
+    ir drop/VDD 0.84048 %, drop/VSS 0.90238 % (at most 1.8)
+
+Functional power case: the run ended without a verdict. Its process was gone about 80 minutes after it
+started, with 21 checks printed and all passing (lock, size, structure, placement, design, crossings, equiv,
+grid, bench, coverage, parasitics, electrical, slack, corners, rtl, macros, power, gatesim, and N/A rebuilt,
+frozen, antenna); drc, lvs, ir, clocks, constrained, exceptions, sdc, routing, mutants, levels, goals and
+record had printed nothing, and no report was written. Why the process ended was not found, and it was not
+run again. A run without a verdict is no pass: the functional case of P12 is not judged.
