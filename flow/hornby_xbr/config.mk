@@ -146,6 +146,8 @@ export POST_GLOBAL_ROUTE_TCL   = $(TOP_SCRIPTS)/top_grt_repair.tcl
 export TOP_ECO_MODE ?= flow
 export TOP_ECO_SDC  ?= $(TOP_ROOT)/constraints/hornby_xbr_$(TOP_ECO_MODE).sdc
 export TOP_ECO_SPEF ?= $(RESULTS_DIR)/5_route.spef
+# More setup margin at the tiles' clock pins, for the repair alone; empty leaves it out.
+export TOP_ECO_MARGIN_SDC ?= $(TOP_ROOT)/constraints/hornby_xbr_repair.sdc
 export TOP_CREDIT_HOLD_MARGIN = 15
 export TOP_LAST_PHASE_LOCKUP_DELAY = 30
 

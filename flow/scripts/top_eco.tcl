@@ -1,11 +1,14 @@
 # Top repair on the routed layout
 
-# Load the routed top with one round's constraints, budgets without a reference yet
+# Load the routed top with one round's constraints and the repair's margin, budgets without a reference yet
 set ::clock_tree_built 0
 set mode $::env(TOP_ECO_MODE)
 file copy -force $::env(TOP_ECO_SDC) $::env(RESULTS_DIR)/5_4_eco_$mode.sdc
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_4_eco_$mode.sdc
+if {$::env(TOP_ECO_MARGIN_SDC) ne ""} {
+  read_sdc $::env(TOP_ECO_MARGIN_SDC)
+}
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 source $::env(FASTROUTE_TCL)
