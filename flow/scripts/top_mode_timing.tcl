@@ -23,9 +23,9 @@ if {[llength $::env(CORNERS)] > 1} {
   set ::clock_tree_built 1
   read_spef $::env(RESULTS_DIR)/6_final.spef
 
-  # Count the port budgets from the registers
+  # Count the port budgets from the registers' mean arrival at this corner
   source [file join [file dirname [info script]] top_port_reference.tcl]
-  anchor_port_delays $corner
+  anchor_port_delays $corner 1
 
   # Report the worst setup and hold, with the worst path ends
   foreach side {max min} {

@@ -61,6 +61,7 @@ proc port_reference {clock corners} {
   if {[dict size $means] != [llength $corners]} {
     return ""
   }
+  dict set ::port_means $clock $means
   set ranked {}
   foreach pin [lsort [dict keys $sinks]] {
     set off 0.0
@@ -95,7 +96,18 @@ proc port_reference {clock corners} {
 # latches lie in two groups. Note that this tool times an output budget against the reference's late
 # arrival for hold and its early one for setup, where sign-off takes the other two, so outputs read up to
 # the spread between them (50 to 95 ps) worse here.
-proc anchor_port_delays {corners} {
+#
+# With at_mean set, a session of one corner counts every budget from that corner's mean arrival as a plain
+# number instead, which holds the clock's whole latency: a generated phase otherwise adds its source latency
+# from scan_clk at the port, about 250 ps at SS. A reference pin launches an input budget at the
+# pin's early arrival for hold and its late one for setup, and requires an output budget at its late arrival
+# for hold and its early one for setup, each about half the pin's early and late spread (the derates over a
+# tree of 450 to 990 ps: 35 to 65 ps) from the mean that the specification counts budgets from. Reports use
+# it; the repair, which times three corners in one session, keeps the reference pin and its pessimism.
+proc anchor_port_delays {corners {at_mean 0}} {
+  if {$at_mean && [llength $corners] != 1} {
+    utl::error FLW 962 "Budgets count from a plain mean arrival in a session of one corner only"
+  }
   set file [file join $::env(OBJECTS_DIR) port_delays_[pid].sdc]
   write_sdc -digits 6 $file
   set stream [open $file r]
@@ -129,6 +141,7 @@ proc anchor_port_delays {corners} {
   # Find each clock's reference
   set references {}
   set ::port_references {}
+  set ::port_means {}
   foreach clock [lsort -unique [lmap delay $delays {lindex $delay 2}]] {
     set pin [port_reference $clock $corners]
     dict set references $clock $pin
@@ -149,8 +162,17 @@ proc anchor_port_delays {corners} {
     if {$pin eq ""} {
       continue
     }
-    set_${direction}_delay $value -clock $clock -reference_pin [get_pins $pin] $side {*}$rest [get_ports $port]
+    if {$at_mean} {
+      # An input budget starts at the mean arrival, and an output budget ends there
+      set mean [dict get $::port_means $clock [lindex $corners 0]]
+      set shifted [expr {$direction eq "input" ? $value + $mean : $value - $mean}]
+      set_${direction}_delay $shifted -clock $clock -source_latency_included -network_latency_included $side {*}$rest \
+        [get_ports $port]
+    } else {
+      set_${direction}_delay $value -clock $clock -reference_pin [get_pins $pin] $side {*}$rest [get_ports $port]
+    }
     incr count
   }
-  puts "Reference: $count port delays counted from the mean register arrival at [join $corners {, }]"
+  set anchor [expr {$at_mean ? "as a number" : "at its nearest register"}]
+  puts "Reference: $count port delays counted from the mean register arrival, $anchor, at [join $corners {, }]"
 }
