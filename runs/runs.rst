@@ -35,4 +35,5 @@ P10    hornby_xbr    routed, whole sign-off      +0.0      0          +7.1      
 R1     both          release, top figures        +0.0      0          +7.1       3 placed, 22   0         4,984
 P11    hornby_xbr    routed, ECO margin 3 ps     -0.2      -0.2       +6.4       -              -         -
 P12    hornby_xbr    routed, ECO tile pins 1 ps  +0.0      0          +6.3       -              -         -
+P13    hornby_xbr    flow timing, mean budgets   +0.0      0          +7.0       -              -         -
 ====== ============= =========================== ========= ========== ========== ============== ========= ==========
