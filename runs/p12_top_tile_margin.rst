@@ -84,3 +84,10 @@ grid, bench, coverage, parasitics, electrical, slack, corners, rtl, macros, powe
 frozen, antenna); drc, lvs, ir, clocks, constrained, exceptions, sdc, routing, mutants, levels, goals and
 record had printed nothing, and no report was written. Why the process ended was not found, and it was not
 run again. A run without a verdict is no pass: the functional case of P12 is not judged.
+
+Later finding: the kernel log of that machine shows the out-of-memory killer ending a ``python3`` process of
+10.8 GB resident at 23:04 UTC, when the functional run stopped writing, while the project's flat-timing check of P12 (its
+``sta`` process at 3.7 GB, and eight place-and-route sessions) ran beside the two sign-off runs. ``make
+signoff`` runs the flat-timing check only after both sign-off runs. Release run R2 then rebuilt P12's layout
+from the committed flow (byte for byte the same DEF and netlist), and its functional sign-off of it passed (29
+checks).

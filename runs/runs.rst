@@ -36,4 +36,5 @@ R1     both          release, top figures        +0.0      0          +7.1      
 P11    hornby_xbr    routed, ECO margin 3 ps     -0.2      -0.2       +6.4       -              -         -
 P12    hornby_xbr    routed, ECO tile pins 1 ps  +0.0      0          +6.3       -              -         -
 P13    hornby_xbr    flow timing, mean budgets   +0.0      0          +7.0       -              -         -
+R2     both          release 1.1, top figures    +0.0      0          +6.3       3 placed, 22   0         4,981
 ====== ============= =========================== ========= ========== ========== ============== ========= ==========
