@@ -224,13 +224,13 @@ its findings here.
        3,300 buffers a tile on its most crowded edge.
      - serious
      - A minimum of 35 ps, derived from the top's earliest arrival at FF.
-       Flat timing of the P10 top at FF passes hold in both modes (+6.3 ps);
-       at SS it misses setup by 0.1 ps on one broadcast end in ``u_tile3``
-       (open in release 1.0; a repair aimed at 3 ps closed it and broke a
-       credit input's setup by 0.2 ps in sign-off; 1 ps more setup
-       uncertainty at the tiles' clock pins in the repair closed it with
-       sign-off's timing checks passing, after the release).
-     - Runs T10, P10, R1, P11 and P12.
+       Flat timing at FF passes hold in both modes (+6.3 ps). At SS the P10
+       top missed setup by 0.1 ps on one broadcast end in ``u_tile3``
+       (release 1.0); a repair aimed at 3 ps closed it and broke a credit
+       input's setup by 0.2 ps in sign-off. Fixed in release 1.1: the routed
+       repair asks 1 ps more setup uncertainty at the tiles' clock pins, and
+       flat timing passes in both modes at SS and FF.
+     - Runs T10, P10, R1, P11, P12 and R2.
    * - C4
      - The top's static drop stood at 1.78% against 1.8%.
      - minor
@@ -249,11 +249,16 @@ its findings here.
      - The flow counted port budgets without latches, which read 300 to
        490 ps of false shift hold on credits and egress.
      - serious
-     - The flow picks each clock's reference register as sign-off does; the
-       timers agree on functional setup (0.0 against 0.0 ps). Open: the
-       flow still reads up to 9.9 ps of shift hold missing on port paths
-       that sign-off passes.
-     - Flow timing on the P8 layout, runs P9 and P10.
+     - The flow picks each clock's reference register as sign-off does.
+       The last shift-hold misses (7.3 to 9.8 ps) came from the reference
+       pin itself: the flow's timer launches an input budget at the pin's
+       early arrival and requires an output at its late one, with no
+       reconvergence credit. The flow's per-mode timing now counts each
+       budget from the corner's mean arrival as a number; no end misses,
+       and both timers agree within 4 ps on the worst setup and hold of
+       each mode and corner. Open: the repair, which times three corners in
+       one session, keeps the reference pins and pads for that pessimism.
+     - Flow timing on the P8 layout, runs P9, P10 and P13.
    * - C7
      - The top's global route after the clock tree keeps overflow at the
        spine's mouth (34 tracks in P8, 46 in P9).
