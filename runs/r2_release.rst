@@ -144,3 +144,17 @@ commit and a clean tree::
 The top's slow Liberty view states a minimum period of 874.4 ps at ``clk`` (878.1 ps in R1), and its clock
 insertion from ``clk`` runs 586 to 683 ps at SS, 421 to 506 ps at TT and 312 to 406 ps at FF (the view's
 shortest and longest clock tree paths at the smallest input slew).
+
+CI
+--
+
+CI (``.ci/run`` with an empty ``HOME``, its steps in four lanes side by side) in clean clones:
+
+============ =============================================== ============ ==================================
+Commit       Beside                                          Time         Result
+============ =============================================== ============ ==================================
+``fe2e797``  R2's synthesis and layout steps, 4 threads      416 s        11 passed, 0 failed
+``17f9cca``  nothing else                                    488 s        11 passed, 0 failed
+============ =============================================== ============ ==================================
+
+The spread between the two runs was not looked into; both are well within the 20 minutes allowed.
