@@ -267,7 +267,7 @@ its findings here.
        spread: 22 tracks after the tree, 14 after its repair, one track
        each, none on a clock net. Open: detailed routing still starts from
        those 14.
-     - Runs P9, P10 and R1.
+     - Runs P9, P10, R1 and R2.
    * - C8
      - Four scan-path mutants survived, and the score rested on one proof.
      - minor
