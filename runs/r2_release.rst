@@ -158,3 +158,14 @@ Commit       Beside                                          Time         Result
 ============ =============================================== ============ ==================================
 
 The spread between the two runs was not looked into; both are well within the 20 minutes allowed.
+
+Recorded figures
+----------------
+
+After the release, both top sign-off runs were repeated in the working checkout with ``--record``, on the
+same layout (its DEF byte for byte R2's, its SPEF equal but for the date), with the settings of ``make
+signoff``, side by side and with nothing else running (about 3,230 s each). Both ended ``SIGNOFF PASS hornby_xbr-func:
+29 passed`` and ``SIGNOFF PASS hornby_xbr-shift: 29 passed``, the ``lock`` check passing against the locked
+limits, and the ``record`` check N/A (``22 figures were written to runs/signoff.csv, not compared``). The
+top's rows of ``runs/signoff.csv`` therefore hold R2's layout figures from the commit that records this on (cell area
+4,980.81 um2, hold slack 6.323 ps, functional power 141.291 mW); the tile's rows are T11's, which R2 repeated.
