@@ -155,9 +155,10 @@ Commit       Beside                                          Time         Result
 ============ =============================================== ============ ==================================
 ``fe2e797``  R2's synthesis and layout steps, 4 threads      416 s        11 passed, 0 failed
 ``17f9cca``  nothing else                                    488 s        11 passed, 0 failed
+``d9c3893``  nothing else                                    412 s        11 passed, 0 failed
 ============ =============================================== ============ ==================================
 
-The spread between the two runs was not looked into; both are well within the 20 minutes allowed.
+The spread between the runs was not looked into; both are well within the 20 minutes allowed.
 
 Recorded figures
 ----------------
