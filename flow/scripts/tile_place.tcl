@@ -52,7 +52,8 @@ foreach band $bands {
 
 # Spread the cells again from the banded start
 global_placement -incremental -timing_driven -routability_driven -density [place_density_with_lb_addon] \
-  -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+  -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+  {*}[env_var_or_empty GLOBAL_PLACEMENT_ARGS]
 estimate_parasitics -placement
 
 # Stitch the chains on the final places

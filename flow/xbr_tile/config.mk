@@ -53,6 +53,10 @@ export TILE_BAND_OUTER       = 0.00 0.40 *u_fifo* *u_egress*
 export TILE_BAND_COLUMN      = 0.25 0.75 *u_column*
 export TILE_BAND_SPINE       = 0.55 1.00 *_q* *u_filter* *u_ranker* *u_slot* gnt_valid* tile_rst_n* enable*
 export POST_GLOBAL_PLACE_TCL = $(TILE_SCRIPTS)/tile_place.tcl
+# The placer swells cells until routing demand meets the router's capacity, and left the top 1% of the
+# tile at 107% of it; the clock tree and the repair that come after then overflowed 11 edges of the global
+# route in the spine band (T11). Aiming at 90% leaves them room (T12).
+export GLOBAL_PLACEMENT_ARGS  = -routability_target_rc_metric 0.9
 
 # Clock tree
 # Port budgets count from the mean clock arrival, so the stock repair after the tree is skipped and the
