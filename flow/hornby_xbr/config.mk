@@ -70,7 +70,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL   = $(TOP_SCRIPTS)/top_place.tcl
 export DONT_BUFFER_PORTS      = 1
 export LAYER_PARASITICS_FILE  = $(TOP_SCRIPTS)/top_rc.tcl
-export TOP_SPINE_LAYERS       = M4-M7
+export TOP_SPINE_LAYERS       = M2-M7
 
 # Spine repeaters
 # Each broadcast bit gets a trunk repeater in every tile row and a stub repeater level with the row's pins, and
@@ -82,6 +82,7 @@ export TOP_REPEATER_CELL      = BUFx12f_ASAP7_75t_L
 export TOP_STUB_CELL          = BUFx8_ASAP7_75t_L
 export TOP_REPEATER_BAND_ROWS = 24
 export TOP_REPEATER_BAND_STEP = 3
+export TOP_REPEATER_EDGE_INSET = 1.08
 
 # Scan
 # The top's flops are swapped and stitched once global placement has placed them.
@@ -134,6 +135,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_SCRIPTS)/top_cts_repair.tcl
 export TOP_FLOW_SDC          ?= $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 5
+# Sites of padding on each side of a delay cell, so that those of one pin do not stand in a heap (P14)
+export TOP_HOLD_CELL_PAD      = 1
 
 # Global route
 # The stock repair on the global routes resizes every cell, so the hook repairs failing paths alone.

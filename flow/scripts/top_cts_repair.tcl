@@ -25,6 +25,12 @@ repair_design_helper
 # minimum input delay of 0 counts from the mean arrival and the 5% derates part the two clock paths.
 unset_dont_use [get_lib_cells */HB*]
 repair_timing_helper {*}$::env(TOP_SETUP_REPAIR_ARGS)
+# The delay cells gather at the pins they pad, several to a pin, and their own pins then crowd the tracks
+# above them. Padding on each side keeps them apart when they are legalized, here and in later repairs.
+if {[env_var_exists_and_non_empty TOP_HOLD_CELL_PAD] && $::env(TOP_HOLD_CELL_PAD) > 0} {
+  set_placement_padding -masters [get_lib_cells */HB*] -left $::env(TOP_HOLD_CELL_PAD) \
+    -right $::env(TOP_HOLD_CELL_PAD)
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

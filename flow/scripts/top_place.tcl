@@ -111,6 +111,53 @@ foreach bterm [$block getBTerms] {
 puts [format "Top: %d ingress, grant and pin buffer cells guided into %d port slices below y %.2f" \
   [dict size $port_members] [dict size $spans] [expr {double($slice_top) / $dbu}]]
 
+# Add each cell that only a slice's cells drive, such as the inverter behind each broadcast register
+# These lost their port's name in synthesis. Left to the strip, the inverters of the western ports stood
+# west of the slices, and their bits rose to the spine along its west edge, whose gcells lie half over the
+# gap to the tiles and overflowed at the mouth (P14).
+set follower_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$inst getRegion] ne "NULL" || [$master isBlock] || [$inst isFixed] || [$master getType] ne "CORE" ||
+      [$master isSequential]} {
+    continue
+  }
+  set owner ""
+  set inputs 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || [$driver getRegion] eq "NULL" || ![string match port_slice* [[$driver getRegion] getName]]} {
+      set owner ""
+      break
+    }
+    set region_name [[$driver getRegion] getName]
+    if {$inputs && $region_name ne $owner} {
+      set owner ""
+      break
+    }
+    set owner $region_name
+    incr inputs
+  }
+  if {$owner ne ""} {
+    $slices([string range $owner 10 end]) addInst $inst
+    dict set port_members [$inst getName] 1
+    incr follower_count
+  }
+}
+puts [format "Top: %d cells driven only from one slice guided into it" $follower_count]
+
 # Find the other registers at the south edge
 # These are the register block, the reset synchronizers and the test clocking.
 set inputs {}
@@ -135,10 +182,24 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Keep them in the strip
+# Keep them in the strip, around and above the port slices
+# The slices are regions of their own, closed to the strip's cells. A strip box over the slices let global
+# placement put about two thirds of the strip's cells on them, and legalization then moved them all to the
+# slices' top edge, a band some 3 um high filled to 100% in which the clock leaves and the register block
+# overflowed the global route (P14). The strip's boxes therefore leave the slices out.
+set slices_x1 [$core xMax]
+set slices_x2 [$core xMin]
+foreach port [array names slices] {
+  foreach box [$slices($port) getBoundaries] {
+    set slices_x1 [expr {min($slices_x1, [$box xMin])}]
+    set slices_x2 [expr {max($slices_x2, [$box xMax])}]
+  }
+}
 set region [odb::dbRegion_create $block south_strip]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region [$core xMin] [$core yMin] [$core xMax] $guide_top
+odb::dbBox_create $region [$core xMin] [$core yMin] $slices_x1 $guide_top
+odb::dbBox_create $region $slices_x2 [$core yMin] [$core xMax] $guide_top
+odb::dbBox_create $region $slices_x1 $slice_top $slices_x2 $guide_top
 set count 0
 foreach inst [lsort -unique $registers] {
   if {[dict exists $port_members [$inst getName]]} {

@@ -191,7 +191,11 @@ set nets [lsort -integer -index 0 $nets]
 # Give each bit a column of the spine, with its trunk repeaters in a band of each row
 set band_rows $::env(TOP_REPEATER_BAND_ROWS)
 set columns [expr {([llength $nets] + $band_rows - 1) / $band_rows}]
-set pitch [expr {($spine_x2 - $spine_x1 - [$trunk_master getWidth]) / $columns}]
+# The columns keep clear of the spine's edges by TOP_REPEATER_EDGE_INSET: the gcells on an edge lie half over
+# the gap to the tiles, with half the tracks, and a first column on the edge overflowed them at the mouth,
+# where its bits rise from the strip beside the lockup and grant wires of the lowest tiles (P14).
+set inset [expr {round($::env(TOP_REPEATER_EDGE_INSET) * $dbu)}]
+set pitch [expr {($spine_x2 - $spine_x1 - 2 * $inset - [$trunk_master getWidth]) / $columns}]
 
 # Raise each column's bands to just below the lowest tile pin of its bits
 # Bands at the foot of every row drew 11 mA a supply from 75 x 6.5 um and set the spine's worst drop.
@@ -230,7 +234,7 @@ foreach entry $nets {
   lassign $entry driver_x net pins
   set column [expr {$index / $band_rows}]
   set slot [expr {$index % $band_rows}]
-  set x [expr {$spine_x1 + $column * $pitch}]
+  set x [expr {$spine_x1 + $inset + $column * $pitch}]
   set offset [expr {$band_base($column) + ($slot * $band_step + 1 + $column % $band_step) * $site_height}]
   set stub_x [expr {$x + ($middle - $x) * ($slot + 0.5) / $band_rows}]
   set row_pins {}

@@ -29,9 +29,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Keep them on M4 to M7
-# M5 and M7 carry the long vertical runs at about half the resistance of M3, and M3 stays free for the
-# grants, the repeaters' pins and the strip's own wiring.
+# Keep them on the layers of TOP_SPINE_LAYERS
+# The router chooses layers by their resistance, so the long vertical runs stay on M5 and M7, at about half
+# the resistance of M3. Held to M4 to M7, the trunks and stubs overflowed single gcell edges all over the
+# spine by one track, trunks on M5 and M7 and stubs on M4 and M6, while M3 (3 to 17% used in the tile rows)
+# and M2 (about 2%) stood free beside them; the spine's width was sized with M3 counted (P14).
 set held_nets [get_nets [dict keys $spine_nets]]
 source $::env(TOP_NET_LAYERS_HOOK)
 puts "Top: [dict size $spine_nets] spine nets held to $::env(TOP_SPINE_LAYERS)"
