@@ -76,13 +76,13 @@ set_input_delay {*}$last_phase -max 2000 [get_ports scan_en]
 set_input_delay {*}$last_phase -min 0 [get_ports scan_en]
 set_output_delay {*}$last_phase -clock_fall -max 2000 [get_ports scan_out*]
 set_output_delay {*}$last_phase -clock_fall -min 0 [get_ports scan_out*]
-# In the functional mode the scan ports sit with the ingress on the south edge and take its budget on clk
-# (the functional constraints). Without these the repair saw scan_in only against the phase's 2000 ps and
-# strung delay cells on a scan_in path that then missed functional setup by 49 ps at SS (P14).
+# In the functional mode scan_in sits with the ingress on the south edge and takes its budget on clk (the
+# functional constraints). Without it the repair saw scan_in only against the phase's 2000 ps and strung delay
+# cells on a scan_in path that then missed functional setup by 49 ps at SS (P14). scan_out keeps the phase
+# alone: with both modes' clocks free here, the last lockup latch of a chain reads 250 ps short of the core
+# budget on it, a path that the functional constraints do not hold (P14), and the repair spent its rounds on it.
 set_input_delay {*}$core -max 340 -add_delay [get_ports scan_in*]
 set_input_delay {*}$core -min 0 -add_delay [get_ports scan_in*]
-set_output_delay {*}$core -max 340 -add_delay [get_ports scan_out*]
-set_output_delay {*}$core -min 0 -add_delay [get_ports scan_out*]
 
 # Reset pins
 # rst_n and reg_rst_n are asynchronous and reach only their two-flop synchronizers. One core period
