@@ -265,9 +265,14 @@ its findings here.
      - minor
      - The strip's loose logic fenced into the strip and the clock pads
        spread: 22 tracks after the tree, 14 after its repair, one track
-       each, none on a clock net. Open: detailed routing still starts from
-       those 14.
-     - Runs P9, P10, R1 and R2.
+       each (P10). Then the strip's boxes leave the port slices out, cells
+       driven only from one slice join it, delay cells are padded, the
+       spine's nets may use M2 to M7 and the repeater columns stand off the
+       spine's edges: no overflow at any global route of the top. The
+       tile's placement aims at 90% of the router's capacity: no overflow
+       after its repair. Fixed: detailed routing starts from zero
+       overflow at both levels.
+     - Runs P9, P10, P14, T12 and R3.
    * - C8
      - Four scan-path mutants survived, and the score rested on one proof.
      - minor

@@ -426,6 +426,3 @@ project's own checks or stay open:
   constraints time with ``set_max_delay -ignore_clock_latency``.
 - The netlist's equivalence to the RTL holds the data pin of each chain's
   first lockup latch at 0; the scan shift simulation covers that link.
-- The global route of each level ends with overflow left to detailed routing
-  (14 tracks at the top, 8 in the tile, runs P10, T11, R1 and R2); detailed routing
-  clears both, and the sign-off command's routing and DRC checks pass.

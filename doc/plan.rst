@@ -318,6 +318,11 @@ leaves room for the pins of some 10,000 repeaters. The first global route of
 the top sets the width within that range. It came to 74.9 um, because the
 broadcast runs as 1,344 trunks on M5 and M7 with one repeater a tile row, and
 the spine then uses 57% of M5's tracks and 47% of M7's in each tile row.
+The spine's nets may use every signal layer from M2 to M7: the router keeps
+their long runs on M5 and M7, which have about half the resistance of M3, and
+M3 and M2 take the few gcell edges where those overflow. Held to M4 to M7
+they had overflowed single edges all over the spine while M3 and M2 stood
+nearly unused (run P14).
 
 The ingress and grant registers, the register block and the test clocking sit
 in a strip along the south edge, planned at 25 um. The die outline is::
