@@ -1,5 +1,5 @@
 T12: the tile's placement aims below the router's capacity, and detailed routing starts from zero overflow
-=========================================================================================================
+==========================================================================================================
 
 T12 takes on the tile's share of class 7 (Global-route overflow). In T11 and in release run R2 the tile's
 global route ended with 11 tracks of overflow on 11 gcell edges, and the route after its repair with 8
@@ -58,5 +58,5 @@ The whole sign-off runs of the tile on that layout, with ``--record`` (see the r
     ir    drop/VDD 0.29635 % (at most 0.6); drop/VSS 0.25683 %
 
 Against T11: setup at SS +49.1 ps (+33.3), hold at FF +1.9 ps (+4.1, on ``crd_return[2]``, a port path),
-shift-mode setup at SS +134.3 ps (+112.8), static drop 0.296% (0.343%), the shift window's bound 0.361%
+shift-mode setup at SS +134.2 ps (+112.8), static drop 0.296% (0.343%), the shift window's bound 0.361%
 (0.401%), power 10.51 mW (10.53).
