@@ -149,5 +149,11 @@ input slew, read with a script outside the project).
 CI
 --
 
-CI (``.ci/run`` with an empty ``HOME``, its steps in four lanes side by side) passed in a clean clone of
-``253f4e2`` in 421 s (11 passed, 0 failed), beside R3's synthesis and layout steps.
+CI (``.ci/run`` with an empty ``HOME``, its steps in four lanes side by side) in clean clones:
+
+============ =============================================== ============ ==================================
+Commit       Beside                                          Time         Result
+============ =============================================== ============ ==================================
+``253f4e2``  R3's synthesis and layout steps                 421 s        11 passed, 0 failed
+``2fbcad2``  nothing else                                    443 s        11 passed, 0 failed
+============ =============================================== ============ ==================================
