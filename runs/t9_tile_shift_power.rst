@@ -33,3 +33,17 @@ Window bound                   0.309%               0.6%
 ============================== ==================== ===========
 
 The bound was not compared with a measured window drop, because the command cannot give one.
+
+Tried again on the release 1.2 layout
+-------------------------------------
+
+On 2026-12-25 the same two checks ran again with sign-off command 1.6d on the release 1.2 layout (commit
+``253f4e2``, the layout of run R3), ``--only power,ir`` with the options above and ``-j 4``. The command
+stopped in the same place::
+
+    OPEN  power        0 of 1 items passed, 424 s
+            error run: the workload's window, 1910.01 to 1911.26 ns, holds no whole cycle
+    OPEN  ir           0 of 1 items passed, 424 s
+            error run: the workload's window, 1910.01 to 1911.26 ns, holds no whole cycle
+
+The two pending rows therefore stay, and ``make check-shift-ir`` still stands in for them.
