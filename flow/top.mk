@@ -35,7 +35,7 @@ TOP_STAGES := 2_floorplan 3_place
 .PHONY: flow-top-netlist flow-top-views flow-top-floorplan flow-top-place flow-top-repair flow-top-defs \
   flow-top-spine flow-top-timing flow-top-image flow-top-check flow-top-clean flow-top-cts flow-top-grt \
   flow-top-route flow-top-eco flow-top-final flow-top-mode-timing flow-top-routed-image flow-top-extract \
-  flow-top-ir
+  flow-top-ir flow-top-timing-compare
 
 # Copy netlist and constraints
 flow-top-netlist:
@@ -157,6 +157,14 @@ flow-top-mode-timing:
 	  $(TOP_ROUTE_MAKE) TOP_ECO_MODE=$$mode CORNERS='slow typical fast' run \
 	    RUN_SCRIPT=$(TOP_FLOW_ROOT)/flow/scripts/top_mode_timing.tcl RUN_LOG_NAME_STEM=6_timing_$$mode || exit 1; \
 	done
+
+# Set the flow's routed timing beside a whole sign-off run's of the same layout, end by end, and count the
+# hold cells that both modes at every corner could do without, at margins of 5 and 10 ps
+TOP_SIGNOFF_RUN ?= $(TOP_FLOW_ROOT)/build/signoff/hornby_xbr-func
+
+flow-top-timing-compare:
+	$(TOP_PYTHON) $(TOP_FLOW_ROOT)/flow/scripts/top_timing_compare.py $(TOP_RESULTS) $(TOP_SIGNOFF_RUN)
+	$(TOP_PYTHON) $(TOP_FLOW_ROOT)/flow/scripts/top_hold_cells.py $(TOP_RESULTS) 5 10
 
 # Draw the routed top, and a small copy for the README
 TOP_IMAGE_WIDTH       ?= 600

@@ -23,7 +23,7 @@ if {[llength $::env(CORNERS)] > 1} {
   set ::clock_tree_built 1
   read_spef $::env(RESULTS_DIR)/6_final.spef
 
-  # Count the port budgets from the registers' mean arrival at this corner
+  # Count the port budgets from the register nearest the mean arrival, as sign-off reads it at this corner
   source [file join [file dirname [info script]] top_port_reference.tcl]
   anchor_port_delays $corner 1
 
@@ -40,4 +40,9 @@ if {[llength $::env(CORNERS)] > 1} {
   }
   report_checks -path_delay max -group_path_count 3 -format end -digits 1
   report_checks -path_delay min -group_path_count 3 -format end -digits 1
+
+  # Write every path end and every hold cell, to set beside sign-off's timing of the same layout
+  source [file join [file dirname [info script]] top_timing_dump.tcl]
+  write_path_ends $::env(RESULTS_DIR)/6_timing_${mode}_${corner}_ends.tsv
+  write_hold_cells $::env(RESULTS_DIR)/6_timing_${mode}_${corner}_hold_cells.tsv hold*
 }

@@ -19,6 +19,24 @@ proc midway {times} {
   expr {([lindex $times 0] + [lindex $times 1]) / 2}
 }
 
+# Return the spread between the early and late arrival of a generated clock's edge at its own source pin,
+# or 0 for a clock from a port
+proc source_path_spread {clock edge corner} {
+  set object [lindex [get_clocks $clock] 0]
+  if {![get_property $object is_generated]} {
+    return 0.0
+  }
+  set sources [get_property $object sources]
+  if {[llength $sources] != 1} {
+    utl::error FLW 965 "Generated clock $clock has [llength $sources] source pins, where one was expected"
+  }
+  set latency [register_edge_latency [get_full_name [lindex $sources 0]] $clock $edge $corner]
+  if {$latency eq ""} {
+    utl::error FLW 966 "No $edge arrival of $clock at its source pin"
+  }
+  return [expr {[lindex $latency 1] - [lindex $latency 0]}]
+}
+
 # Return each register clock pin of a clock with the edge that opens or triggers it
 # Latches count, as they do at sign-off. In shift the phases 1 to 3 reach no flop of the top but the scan
 # enable flop, only lockup latches.
@@ -97,16 +115,20 @@ proc port_reference {clock corners} {
 # arrival for hold and its early one for setup, where sign-off takes the other two, so outputs read up to
 # the spread between them (50 to 95 ps) worse here.
 #
-# With at_mean set, a session of one corner counts every budget from that corner's mean arrival as a plain
-# number instead, which holds the clock's whole latency: a generated phase otherwise adds its source latency
-# from scan_clk at the port, about 250 ps at SS. A reference pin launches an input budget at the
-# pin's early arrival for hold and its late one for setup, and requires an output budget at its late arrival
-# for hold and its early one for setup, each about half the pin's early and late spread (the derates over a
-# tree of 450 to 990 ps: 35 to 65 ps) from the mean that the specification counts budgets from. Reports use
-# it; the repair, which times three corners in one session, keeps the reference pin and its pessimism.
-proc anchor_port_delays {corners {at_mean 0}} {
-  if {$at_mean && [llength $corners] != 1} {
-    utl::error FLW 962 "Budgets count from a plain mean arrival in a session of one corner only"
+# With at_reference set, a session of one corner sets every budget as a plain number instead, counted from
+# the reference register's arrival as sign-off reads it: an input launches at the pin's early arrival for
+# hold and its late one for setup, and an output is required at its early arrival for hold and its late one
+# for setup, and an input of a generated phase gets back the early and late spread of the phase's own source
+# path, which sign-off takes out as the pessimism that both ends of the path share (19.4 ps on crd_return[31]
+# at FF). The number holds the clock's whole latency, since a generated phase otherwise adds its source
+# latency from scan_clk at the port, about 250 ps at SS. Counted from the plain mean instead, the budgets
+# read input hold about half the reference's early and late spread kinder than sign-off (24.6 ps on
+# beat_data[43] at FF on the release 1.2 layout), so the worst ends of the two timers parted. Reports use it;
+# the repair, which times three corners in one session, keeps the reference pin and this tool's reading of
+# output budgets.
+proc anchor_port_delays {corners {at_reference 0}} {
+  if {$at_reference && [llength $corners] != 1} {
+    utl::error FLW 962 "Budgets count as plain numbers in a session of one corner only"
   }
   set file [file join $::env(OBJECTS_DIR) port_delays_[pid].sdc]
   write_sdc -digits 6 $file
@@ -156,16 +178,36 @@ proc anchor_port_delays {corners {at_mean 0}} {
     }
   }
   set count 0
+  set anchors {}
+  set credits {}
   foreach delay $delays {
     lassign $delay direction value clock fall side rest port
     set pin [dict get $references $clock]
     if {$pin eq ""} {
       continue
     }
-    if {$at_mean} {
-      # An input budget starts at the mean arrival, and an output budget ends there
-      set mean [dict get $::port_means $clock [lindex $corners 0]]
-      set shifted [expr {$direction eq "input" ? $value + $mean : $value - $mean}]
+    if {$at_reference} {
+      # Count the budget from the reference's early or late arrival, the one that sign-off takes
+      set edge [expr {$fall ? "fall" : "rise"}]
+      if {![dict exists $anchors $clock $edge]} {
+        dict set anchors $clock $edge [register_edge_latency $pin $clock $edge [lindex $corners 0]]
+      }
+      set latency [dict get $anchors $clock $edge]
+      if {$latency eq ""} {
+        utl::error FLW 963 "No $edge arrival of $clock at $pin"
+      }
+      lassign $latency early late
+      set anchor [expr {$side eq "-min" ? $early : $late}]
+      # Sign-off takes back the pessimism of a generated clock's own source path, which both ends of an
+      # input's path share, as it does between two registers
+      if {$direction eq "input"} {
+        if {![dict exists $credits $clock $edge]} {
+          dict set credits $clock $edge [source_path_spread $clock $edge [lindex $corners 0]]
+        }
+        set credit [dict get $credits $clock $edge]
+        set anchor [expr {$side eq "-min" ? $anchor + $credit : $anchor - $credit}]
+      }
+      set shifted [expr {$direction eq "input" ? $value + $anchor : $value - $anchor}]
       set_${direction}_delay $shifted -clock $clock -source_latency_included -network_latency_included $side {*}$rest \
         [get_ports $port]
     } else {
@@ -173,6 +215,6 @@ proc anchor_port_delays {corners {at_mean 0}} {
     }
     incr count
   }
-  set anchor [expr {$at_mean ? "as a number" : "at its nearest register"}]
-  puts "Reference: $count port delays counted from the mean register arrival, $anchor, at [join $corners {, }]"
+  set anchor [expr {$at_reference ? "as numbers from its early and late arrival" : "as its reference pin"}]
+  puts "Reference: $count port delays counted from the register nearest the mean arrival, $anchor, at [join $corners {, }]"
 }
