@@ -19,6 +19,12 @@ export OPENROAD_EXE = $(PLACE_ROUTE_EXE)
 # every cell before detailed routing, which took 11,000 of the top's cells to another threshold voltage.
 export TOP_SETUP_REPAIR_ARGS ?= -few_cells
 
+# The repair on the routed top pads only the ends that miss the hold margin. By default laypnr's repair
+# also keeps slack in hand at ends that meet the margin: on release 1.2 its three rounds padded nearly
+# every egress output again each round (1,077, 757 and 461 hold buffers on paths with 17 ps and more of
+# hold in its own view), 2,142 cells that no mode or corner needs.
+export TOP_ECO_REPAIR_ARGS ?= -few_cells -hold_missed_only
+
 # The spine's nets are held to their layers by the router's own command, which this hook runs.
 export TOP_NET_LAYERS_HOOK ?= $(TOOLS_ROOT)/tools/hooks/net_layers.tcl
 
