@@ -112,8 +112,9 @@ flow-top-route:
 # scan_ph3 for hold against an ideal phase edge and broke their functional setup by 1 ns, and a functional
 # round took out 4,100 hold cells while it chased scan_in paths that its bound on crossings cannot meet.
 # Each round times the wires of the round before, extracted again, so a later round mends what the
-# new wires of the round before missed by a few ps.
-TOP_ECO_MODES ?= flow flow flow
+# new wires of the round before missed by a few ps. With hold cells only where an end misses, the third
+# round left one credit input 1.5 ps short of setup at SS, which a fourth mends (P15).
+TOP_ECO_MODES ?= flow flow flow flow
 
 flow-top-eco:
 	@echo "flow-top: repair on the routed layout"

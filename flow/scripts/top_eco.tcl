@@ -249,7 +249,7 @@ puts [format "Eco: scan enable flop %.1f ps ahead of the chain-end latches, aime
   $lead $::env(TOP_SCAN_ENABLE_LEAD) $change $pad_delay]
 
 # Take out hold cells that failing setup paths do not need
-# Earlier rounds padded some egress and grant paths for hold on estimated wires. On the extracted wires
+# The tree stage padded some egress and grant paths for hold on estimated wires. On the extracted wires
 # their hold has far more slack at every corner, while setup misses. A failing path gives up one such
 # cell a round, where the hold slack through it covers the cell's delay and the flow's hold margin.
 for {set round 1} {$round <= 4} {incr round} {
@@ -297,10 +297,13 @@ if {[dict exists $::port_references clk]} {
 }
 
 # Repair the rest
+# Hold cells go only where an end misses the hold margin. A repair that also keeps slack in hand at ends
+# that meet it padded nearly every egress output again in each round, on paths with 17 ps and more of
+# hold (P15).
 repair_design_helper
 unset_dont_use [get_lib_cells */HB*]
 if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
-  repair_timing_helper {*}$::env(TOP_SETUP_REPAIR_ARGS)
+  repair_timing_helper {*}$::env(TOP_ECO_REPAIR_ARGS)
 }
 detailed_placement
 
