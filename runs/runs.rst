@@ -40,4 +40,5 @@ R2     both          release 1.1, top figures    +0.0      0          +6.3      
 T12    xbr_tile      routed, whole sign-off      +49.1     0          +1.9       1, 0 repaired  0         3,256
 P14    hornby_xbr    routed, whole sign-off      +0.0      0          +4.8       0              0         4,758
 R3     both          release 1.2, top figures    +0.0      0          +4.8       0              0         4,758
+P15    hornby_xbr    routed, whole sign-off      +0.0      0          +4.8       0              0         4,700
 ====== ============= =========================== ========= ========== ========== ============== ========= ==========
