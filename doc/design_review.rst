@@ -254,11 +254,18 @@ its findings here.
        pin itself: the flow's timer launches an input budget at the pin's
        early arrival and requires an output at its late one, with no
        reconvergence credit. The flow's per-mode timing now counts each
-       budget from the corner's mean arrival as a number; no end misses,
-       and both timers agree within 4 ps on the worst setup and hold of
-       each mode and corner. Open: the repair, which times three corners in
-       one session, keeps the reference pins and pads for that pessimism.
-     - Flow timing on the P8 layout, runs P9, P10 and P13.
+       budget, a corner at a time, as a number from the reference
+       register's early or late arrival as sign-off takes it, with the
+       common-path credit of a generated phase: in every mode, corner and
+       check both timers name the same worst end, within 4.0 ps. The
+       routed repair had padded nearly every egress output in each round
+       without a miss, since the router's repair keeps hold slack in hand
+       at ends that meet the margin: 2,142 hold cells that no mode needs.
+       Fixed: it now pads only ends that miss (3,362 hold cells instead of
+       5,530). Open: the repair still times output budgets by reference
+       pins, 45 ps stricter than sign-off at FF, and the tree stage's
+       repair still keeps slack in hand (386 cells by estimate).
+     - Flow timing on the P8 layout, runs P9, P10, P13, P15 and R4.
    * - C7
      - The top's global route after the clock tree keeps overflow at the
        spine's mouth (34 tracks in P8, 46 in P9).

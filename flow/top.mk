@@ -35,7 +35,7 @@ TOP_STAGES := 2_floorplan 3_place
 .PHONY: flow-top-netlist flow-top-views flow-top-floorplan flow-top-place flow-top-repair flow-top-defs \
   flow-top-spine flow-top-timing flow-top-image flow-top-check flow-top-clean flow-top-cts flow-top-grt \
   flow-top-route flow-top-eco flow-top-final flow-top-mode-timing flow-top-routed-image flow-top-extract \
-  flow-top-ir flow-top-timing-compare
+  flow-top-ir flow-top-compare
 
 # Copy netlist and constraints
 flow-top-netlist:
@@ -163,7 +163,7 @@ flow-top-mode-timing:
 # hold cells that both modes at every corner could do without, at margins of 5 and 10 ps
 TOP_SIGNOFF_RUN ?= $(TOP_FLOW_ROOT)/build/signoff/hornby_xbr-func
 
-flow-top-timing-compare:
+flow-top-compare:
 	$(TOP_PYTHON) $(TOP_FLOW_ROOT)/flow/scripts/top_timing_compare.py $(TOP_RESULTS) $(TOP_SIGNOFF_RUN)
 	$(TOP_PYTHON) $(TOP_FLOW_ROOT)/flow/scripts/top_hold_cells.py $(TOP_RESULTS) 5 10
 

@@ -24,7 +24,7 @@ driver) as pessimism that both ends of an input's path share (``clock reconverge
 registers that the flow picks are the ones that sign-off names (``nearest`` in its timing tables) in every mode
 and corner.
 
-``make -f flow/top.mk flow-top-timing-compare`` sets the flow's path ends beside the slack table of R3's
+``make -f flow/top.mk flow-top-compare`` sets the flow's path ends beside the slack table of R3's
 functional sign-off run (both modes are timed in each run), end by end:
 
 ====== ====== ======= ================== ================== ===================================================
@@ -50,8 +50,12 @@ TT (4.0 ps, the flow lower) and at FF (2.4 ps); 0 to 42 ends a case differ by mo
 differences:
 
 - ``reg_ack`` from ``reg_req`` in ``shift``: the flow reads 36 to 78 ps more hold than sign-off (at FF 88.8 ps
-  against 53.0 ps). On this input-to-output path of a generated phase sign-off takes back no common-path spread,
-  which the flow's input budget gets. The flow is kinder here, on a path with 53 ps of hold in sign-off.
+  against 53.0 ps). With no register on the path, sign-off takes back no common-path spread of the phase's
+  source path, and requires the output that spread later than the reference's early arrival; the flow's input
+  budget gets the spread as a credit and its output none, so the flow reads twice the spread kinder (2 x 17.9 ps
+  at FF on P15's layout, read from the flow's full path report). Paths from a register to an output and from an
+  input to a register come out alike in both timers. The flow is kinder only here, on a path with 53 ps of hold
+  in sign-off.
 - ``u_ingress.g_port[19].u_port.outstanding`` from ``req_valid[19]`` in ``func``: the flow reads up to 14.9 ps less
   hold (67.0 ps against 81.9 ps at SS); the cause was not found. The flow is the stricter here.
 - setup on lockup latches at SS: up to 6.7 ps apart, the worst end equal.
@@ -156,7 +160,7 @@ shift at SS from +311.8 ps to +287.6 ps, on lockup latches and ``u_tile6/scan_en
 fourth round set again.
 
 The flow's per-mode report on P15's layout, against P15's functional sign-off run
-(``make -f flow/top.mk flow-top-timing-compare``): in every mode, corner and check the two timers' worst
+(``make -f flow/top.mk flow-top-compare``): in every mode, corner and check the two timers' worst
 end is the same end, and the worst figures agree within 4.0 ps (setup at TT, the flow lower); the largest
 differences are those of R3's layout above (``reg_ack`` in ``shift`` up to 78.3 ps, the flow kinder;
 ``outstanding`` from ``req_valid[19]`` 15.2 ps, the flow stricter; lockup latches at SS 6.7 ps). Of the 3,362

@@ -41,4 +41,5 @@ T12    xbr_tile      routed, whole sign-off      +49.1     0          +1.9      
 P14    hornby_xbr    routed, whole sign-off      +0.0      0          +4.8       0              0         4,758
 R3     both          release 1.2, top figures    +0.0      0          +4.8       0              0         4,758
 P15    hornby_xbr    routed, whole sign-off      +0.0      0          +4.8       0              0         4,700
+R4     both          release 1.3, top figures    +0.0      0          +4.8       0              0         4,700
 ====== ============= =========================== ========= ========== ========== ============== ========= ==========
