@@ -25,7 +25,8 @@ to the variant ``p11`` and repaired again in the same three rounds with the flow
     signoff run signoff/hornby_xbr.toml -j 6 --only slack,clocks,electrical -D variant=p11 \
       -D layout=build/flow/hornby_xbr/results/asap7/hornby_xbr/p11 --out build/signoff/hornby_xbr-p11
 
-The repair's log shows ``repair_timing -setup_margin 3 -hold_margin 5 -repair_tns 100 -few_cells``.
+The repair's log shows its setup margin of 3 ps and hold margin of 5 ps, with setup repair on all failing ends
+and the team tool's option that changes only the cells of failing paths (``tools/README.rst``).
 
 Results
 -------

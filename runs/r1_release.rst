@@ -35,7 +35,7 @@ SLVT share                                      1 s         passed, 1.68%
 IR maps                                         6 s         passed, 8 maps
 =============================================== =========== =====================================================
 
-In the clean clone the ``lock`` check has nothing to compare (``there is no ../shared/lock``) and reads N/A;
+In the clean clone the ``lock`` check has nothing to compare (the command reports that it found no locked limits beside the clone) and reads N/A;
 ``signoff lock`` in the working checkout passes (``LOCK PASS``, 0 of 2 locked files missing or changed).
 
 Verdicts

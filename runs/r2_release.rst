@@ -39,8 +39,7 @@ SLVT share                                      2 s         passed, 1.68%
 IR maps                                         6 s         passed, 8 maps
 =============================================== =========== =====================================================
 
-In the clean clone the ``lock`` check has nothing to compare (``there is no ../shared/lock, so nothing was
-compared``) and reads N/A; ``signoff lock`` in the working checkout passes (``LOCK PASS``, 0 of 2 locked files
+In the clean clone the ``lock`` check has nothing to compare (the command reports that it found no locked limits beside the clone) and reads N/A; ``signoff lock`` in the working checkout passes (``LOCK PASS``, 0 of 2 locked files
 missing or changed).
 
 A CI run (``.ci/run`` with an empty ``HOME``) of the same commit in another clean clone ran beside R2's

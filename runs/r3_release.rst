@@ -44,8 +44,7 @@ IR maps                                         10 s        passed, 8 maps
 
 The log of the flat timing, utilization and SLVT steps was not read for their own times.
 
-In the clean clone the ``lock`` check has nothing to compare (``there is no ../shared/lock, so nothing was
-compared``) and reads N/A; ``signoff lock`` in the working checkout passes (``LOCK PASS``).
+In the clean clone the ``lock`` check has nothing to compare (the command reports that it found no locked limits beside the clone) and reads N/A; ``signoff lock`` in the working checkout passes (``LOCK PASS``).
 
 A CI run (``.ci/run`` with an empty ``HOME``) of the same commit in another clean clone ran beside R3's
 synthesis and layout steps and passed in 421 s (11 passed, 0 failed).

@@ -40,8 +40,7 @@ SLVT share                                      1 s         passed, 2.17%
 IR maps                                         6 s         passed, 8 maps
 =============================================== =========== =====================================================
 
-In the clean clone the ``lock`` check has nothing to compare (``there is no ../shared/lock, so nothing was
-compared``) and reads N/A; ``signoff lock`` in the working checkout passes (``LOCK PASS``).
+In the clean clone the ``lock`` check has nothing to compare (the command reports that it found no locked limits beside the clone) and reads N/A; ``signoff lock`` in the working checkout passes (``LOCK PASS``).
 
 A CI run (``.ci/run`` with an empty ``HOME``) of the same commit in another clean clone ran beside R4's
 synthesis and layout steps and passed in 449 s (11 passed, 0 failed).
