@@ -143,5 +143,6 @@ CI (``.ci/run`` with an empty ``HOME``, its steps in four lanes side by side) in
 Commit       Beside                                          Time         Result
 ============ =============================================== ============ ==================================
 ``7609cb8``  R4's synthesis and layout steps                 449 s        11 passed, 0 failed
+``46888ee``  nothing else                                    426 s        11 passed, 0 failed
 ============ =============================================== ============ ==================================
 
