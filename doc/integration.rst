@@ -276,10 +276,30 @@ top               560 to 663 ps  403 to 480 ps  301 to 385 ps
 ================= ============== ============== ==============
 
 The figures are the views' shortest and longest clock tree paths at the
-smallest input slew, from the views of release run R4. The insertion delay
+smallest input slew, from the views of release run R4, as
+``make views-min-period`` reads them (run V1). The insertion delay
 of the top runs from its ``clk`` pin to its registers and to the tiles'
 registers. Your clock tree must deliver the ingress buffer's and
 the output queues' clock at that delay, or you must budget the difference.
+
+Each view states a minimum period at ``clk``. The tile's is the least period
+of its register paths. The top's is higher at SS and TT, because the timer
+counts the paths out of the chains' lockup latches, which borrow, into it
+(``make views-min-period``, run V1 on R4's layouts):
+
+================= ============== ============== ==============
+Top, ``clk``      slow           typical        fast
+================= ============== ============== ==============
+View's figure     852.2 ps       619.5 ps       510.6 ps
+Register paths    828.5 ps       612.7 ps       510.5 ps
+================= ============== ============== ==============
+
+The register paths include the 26 ps of setup uncertainty. The lockup
+latches carry only scan data, which functional mode does not capture, so the
+view's figure errs on the safe side. The port budgets, not the registers,
+hold the top at 853.3 ps: they are fixed times and do not scale with the
+period, so time the block's arcs at your period rather than against either
+figure.
 
 ``hornby_xbr_parasitics.tcl`` reads the top's SPEF and then the tile's SPEF once
 for each tile, by its instance path (``read_spef -path u_tile0``). Run it from
@@ -418,11 +438,6 @@ project's own checks or stay open:
   the window. The project's bound from the whole shift cycle stands in
   (0.361% against 0.6%, run R4), and the top's shift run counts each tile at
   that bound. The tile's shift map is the whole cycle's drop, not the window's.
-- The top's slow Liberty view states a minimum period of 852.2 ps (run R4),
-  below the 853.3 ps clock, where earlier layouts' views stated more than the
-  period, as if they counted the constraints' 26 ps of setup uncertainty into
-  it. This was not checked path by path; time the block's arcs at the
-  period, not against that figure.
 - The Liberty read-back leaves out the top's reset pins, which the block's
   constraints time with ``set_max_delay -ignore_clock_latency``.
 - The netlist's equivalence to the RTL holds the data pin of each chain's

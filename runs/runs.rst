@@ -4,7 +4,8 @@ Runs
 One row a run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 26 ps of
 setup uncertainty unless a row says otherwise. Placed figures use ideal clocks and the placer's wire estimate. A dash
 means the run did not reach the stage that gives the figure. Each run has a record of its own,
-whose title begins with the run's name.
+whose title begins with the run's name. The top's WNS of +0.0 ps from P10 on is a lockup latch that borrows, whose
+slack is zero by definition; the worst edge-triggered end of R4 has +1.7 ps (record V1).
 
 ====== ============= =========================== ========= ========== ========== ============== ========= ==========
 Run    Level         Stage reached               WNS ps    TNS ps     Hold ps    GR overflow    DRC       Area um2
@@ -42,4 +43,5 @@ P14    hornby_xbr    routed, whole sign-off      +0.0      0          +4.8      
 R3     both          release 1.2, top figures    +0.0      0          +4.8       0              0         4,758
 P15    hornby_xbr    routed, whole sign-off      +0.0      0          +4.8       0              0         4,700
 R4     both          release 1.3, top figures    +0.0      0          +4.8       0              0         4,700
+V1     both          timing views, least period  -         -          -          -              -         -
 ====== ============= =========================== ========= ========== ========== ============== ========= ==========

@@ -274,3 +274,26 @@ views-check-chains-bad:
 	  --netlist $(VIEWS_TOP)/hornby_xbr.v --tile-netlist $(VIEWS_TILE)/xbr_tile.v \
 	  --chains $(VIEWS_CHECKS)/cases/hornby_xbr_chains_bad.txt)
 	@echo "views: every broken chain definition failed on its own chain"
+
+# Minimum period and insertion delay that each timing view states, beside the layout's own least period
+VIEWS_MIN_PERIOD = $(VIEWS_CHECKS)/min_period
+
+# One level at one corner: level, corner, libraries, database folder, constraints
+define views_min_period_run
+	@test -f $(VIEWS)/$(1)/$(1)_$(2).lib || { echo "views: no $(VIEWS)/$(1)/$(1)_$(2).lib"; exit 1; }
+	@VIEWS_CORNER=$(2) VIEWS_DESIGN=$(1) VIEWS_LIBS="$(3)" VIEWS_ODB=$(4)/6_final.odb VIEWS_SPEF=$(4)/6_final.spef \
+	  VIEWS_SDC=$(5) VIEWS_LIB_OUT=$(VIEWS)/$(1)/$(1)_$(2).lib VIEWS_SCRATCH=$(VIEWS_MIN_PERIOD)/$(1)_cut_$(2).lib \
+	  $(VIEWS_ROUTER_SESSION) $(VIEWS_ROOT)/flow/scripts/views_min_period.tcl > $(VIEWS_MIN_PERIOD)/$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(VIEWS_MIN_PERIOD)/$(1)_$(2).log; exit 1; }
+	@grep "^min_period: $(1) " $(VIEWS_MIN_PERIOD)/$(1)_$(2).log
+endef
+
+.PHONY: views-min-period
+views-min-period:
+	@mkdir -p $(VIEWS_MIN_PERIOD)
+	$(call views_min_period_run,xbr_tile,slow,$(VIEWS_LIBS_slow),$(TILE_BASE),$(VIEWS_TILE_SDC))
+	$(call views_min_period_run,xbr_tile,typical,$(VIEWS_LIBS_typical),$(TILE_BASE),$(VIEWS_TILE_SDC))
+	$(call views_min_period_run,xbr_tile,fast,$(VIEWS_LIBS_fast),$(TILE_BASE),$(VIEWS_TILE_SDC))
+	$(call views_min_period_run,hornby_xbr,slow,$(VIEWS_LIBS_slow) $(VIEWS_TILE)/xbr_tile_slow.lib,$(TOP_BASE),$(VIEWS_TOP_SDC))
+	$(call views_min_period_run,hornby_xbr,typical,$(VIEWS_LIBS_typical) $(VIEWS_TILE)/xbr_tile_typical.lib,$(TOP_BASE),$(VIEWS_TOP_SDC))
+	$(call views_min_period_run,hornby_xbr,fast,$(VIEWS_LIBS_fast) $(VIEWS_TILE)/xbr_tile_fast.lib,$(TOP_BASE),$(VIEWS_TOP_SDC))
