@@ -28,6 +28,9 @@ export TOP_ECO_REPAIR_ARGS ?= -few_cells -hold_missed_only
 # The spine's nets are held to their layers by the router's own command, which this hook runs.
 export TOP_NET_LAYERS_HOOK ?= $(TOOLS_ROOT)/tools/hooks/net_layers.tcl
 
+# Reports and hand-off views time a gate's inputs that carry one signal one by one, as sign-off does.
+export TIMER_INPUTS_HOOK ?= $(TOOLS_ROOT)/tools/hooks/timer_inputs.tcl
+
 SYNTH_THREADS   ?= 4
 EQCHECK_THREADS ?= 4
 EQCHECK_BUDGET  ?= 3600
