@@ -262,10 +262,14 @@ its findings here.
        without a miss, since the router's repair keeps hold slack in hand
        at ends that meet the margin: 2,142 hold cells that no mode needs.
        Fixed: it now pads only ends that miss (3,362 hold cells instead of
-       5,530). Open: the repair still times output budgets by reference
-       pins, 45 ps stricter than sign-off at FF, and the tree stage's
-       repair still keeps slack in hand (386 cells by estimate).
-     - Flow timing on the P8 layout, runs P9, P10, P13, P15 and R4.
+       5,530). The last hold ends that parted by 15 ps sat behind gates
+       with two inputs on one signal, which the router's timer switches
+       together; the reports and views now time them one by one, as
+       sign-off does, and no hold end but ``reg_ack`` in shift parts by
+       more than 5 ps. Open: the repair still times output budgets by
+       reference pins, 45 ps stricter than sign-off at FF, and the tree
+       stage's repair still keeps slack in hand (391 cells by estimate).
+     - Flow timing on the P8 layout, runs P9, P10, P13, P15, P16 and R4.
    * - C7
      - The top's global route after the clock tree keeps overflow at the
        spine's mouth (34 tracks in P8, 46 in P9).

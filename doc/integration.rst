@@ -263,7 +263,8 @@ the level's own insertion delay inside every arc. The constraints are read
 without their ``set_driving_cell`` lines, which would otherwise add the input
 driver's delay to every arc. The tile's views are written from the
 constraints that the top was built with, and the top's views from the
-functional constraints.
+functional constraints. Where a gate has two inputs on one signal, the arcs
+count one input switching at a time, as the sign-off timer does (run P16).
 
 The arcs hold no timing derate. Apply the 5% OCV derate of the specification
 in your own constraints, as the block's constraints do.
@@ -324,8 +325,8 @@ Target                    Check
 ``views-check-lib``       Each Liberty view against the timing of its netlist and
                           SPEF at the same corner, port by port, on the worst setup
                           and hold slack with every port delay counted from the
-                          clock's edge. The view may show at most 5 ps more slack
-                          than the layout and at most 25 ps less. The top's reset
+                          clock's edge. The view may show at most 5 ps more or less
+                          slack than the layout. The top's reset
                           pins, timed by ``set_max_delay -ignore_clock_latency``, are
                           left out.
 ``views-check-netlist``   Each netlist proved equal to the RTL by the equivalence

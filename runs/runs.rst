@@ -44,4 +44,5 @@ R3     both          release 1.2, top figures    +0.0      0          +4.8      
 P15    hornby_xbr    routed, whole sign-off      +0.0      0          +4.8       0              0         4,700
 R4     both          release 1.3, top figures    +0.0      0          +4.8       0              0         4,700
 V1     both          timing views, least period  -         -          -          -              -         -
+P16    hornby_xbr    R4 layout, flow timing      +0.0      0          +4.8       -              -         -
 ====== ============= =========================== ========= ========== ========== ============== ========= ==========

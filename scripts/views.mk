@@ -183,10 +183,10 @@ views-check-lef-bad:
 
 # Timing view against the layout's own timing at its corner, port by port
 # rst_n and reg_rst_n are timed by set_max_delay -ignore_clock_latency, which a view can't carry.
-# The top's view reads up to 19 ps less hold slack than its layout at the slow corner, so the band
-# below is 25 ps. Above it, 5 ps bounds the interpolation of the view's tables.
+# 5 ps on either side bounds the interpolation of the view's tables. Views timed with a gate's tied inputs
+# switching together read up to 19 ps less hold slack than the layout at the slow corner.
 VIEWS_OPTIMISM_PS  ?= 5
-VIEWS_PESSIMISM_PS ?= 25
+VIEWS_PESSIMISM_PS ?= 5
 VIEWS_CHECK_LIB = VIEWS_OPTIMISM_PS=$(VIEWS_OPTIMISM_PS) VIEWS_PESSIMISM_PS=$(VIEWS_PESSIMISM_PS) \
   $(VIEWS_STA) -no_splash -exit $(VIEWS_ROOT)/scripts/views_check_lib.tcl
 

@@ -23,6 +23,9 @@ if {[llength $::env(CORNERS)] > 1} {
   set ::clock_tree_built 1
   read_spef $::env(RESULTS_DIR)/6_final.spef
 
+  # Time the gates as sign-off's timer does
+  source $::env(TIMER_INPUTS_HOOK)
+
   # Count the port budgets from the register nearest the mean arrival, as sign-off reads it at this corner
   source [file join [file dirname [info script]] top_port_reference.tcl]
   anchor_port_delays $corner 1

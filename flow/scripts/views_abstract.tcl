@@ -20,6 +20,9 @@ set_propagated_clock [all_clocks]
 # Take the routed level's own parasitics
 read_spef $::env(VIEWS_SPEF)
 
+# Time the gates as sign-off's timer does
+source $::env(TIMER_INPUTS_HOOK)
+
 # Write the view with no source latency, since the parent's tree supplies it
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $corner -library_name ${design}_$corner $::env(VIEWS_LIB_OUT)

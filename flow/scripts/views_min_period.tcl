@@ -38,6 +38,7 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(VIEWS_SPEF)
+source $::env(TIMER_INPUTS_HOOK)
 set_clock_latency -source 0 [all_clocks]
 
 # Take the least period of clk from the timer's report
