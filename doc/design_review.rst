@@ -235,8 +235,11 @@ its findings here.
      - The top's static drop stood at 1.78% against 1.8%.
      - minor
      - M5 every 2.7 um over the spine. Fixed: 1.00% VDD and 1.15% VSS
-       functional, 0.84% and 0.90% in the shift window (sign-off).
-     - Runs P6 and P10.
+       functional, 0.84% and 0.90% in the shift window (sign-off). The
+       58 ps that this grid first cost on ``scan_in`` came from nets that
+       the flow did not time on ``clk`` then (longer routes, more buffers,
+       and one chain stitched from a flop up the spine), not from the grid.
+     - Runs P6, P10 and P17.
    * - C5
      - The top's shift-window run counts each tile at its Liberty power only.
      - minor
