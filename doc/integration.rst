@@ -3,7 +3,7 @@ Hornby-XBR integration notes
 =============================
 
 Hornby-XBR is delivered as one hard block, ``hornby_xbr``, of
-191.538 x 592.920 um in ASAP7 (the die of runs P10 and R2 to R4). It contains eight copies of the hardened tile
+191.538 x 592.920 um in ASAP7 (the die of runs P10 and R2 to R5). It contains eight copies of the hardened tile
 ``xbr_tile`` and no other macros. The ingress buffer abuts its south edge,
 and the output-queue memories abut its west edge (outputs 0 to 15) and east
 edge (outputs 16 to 31). The block runs its core at 1.171875 GHz and its
@@ -71,7 +71,7 @@ Clock         Period      Use at the boundary
 The port budgets count from the mean clock arrival at the block's registers.
 You must therefore clock the ingress buffer and the output queues so that
 their registers see ``clk`` at that mean arrival, or budget the difference.
-On the routed block of release run R4 the mean clock arrival that the budgets
+On the routed block of release runs R4 and R5 the mean clock arrival that the budgets
 count from stands 624.2 ps after the ``clk`` pin at SS, 446.7 ps at TT and
 346.4 ps at FF, and the ``reg_clk`` mean 636.6, 453.5 and 350.4 ps after its
 pin (the sign-off command's figures).
@@ -181,13 +181,13 @@ top's sign-off configuration reads them from there.
 The static drop is held to 1.8% at the top and 0.6% in each tile at the
 measured power, which gives 3% at 1.25 times that power. The functional case
 (sustained permutation traffic) reads 0.82% on VDD and 0.83% on VSS at the
-top and 0.296% on VDD and 0.257% on VSS in the tile (run R4). The tile's busiest shift
+top and 0.296% on VDD and 0.257% on VSS in the tile (runs R4 and R5). The tile's busiest shift
 window cannot be measured by the sign-off command, which takes power over
 whole cycles of the tile's 5 ns phase only. It is bounded from the whole shift
-cycle: 0.361% in the tile, at 14.0 mW a tile (run R4, ``make
+cycle: 0.361% in the tile, at 14.0 mW a tile (runs R4 and R5, ``make
 check-shift-ir``). The top's shift window holds whole ``scan_clk`` cycles, so
 the sign-off command solves it, with each tile counted at that bound: 0.84% on
-VDD and 0.90% on VSS (run R4). The maps in ``doc/images/ir/`` are drawn by
+VDD and 0.90% on VSS (runs R4 and R5). The maps in ``doc/images/ir/`` are drawn by
 ``make ir-maps`` from those runs; the tile's shift map is its whole shift
 cycle's, and the window bound is four times that drop.
 
@@ -277,7 +277,7 @@ top               560 to 663 ps  403 to 480 ps  301 to 385 ps
 ================= ============== ============== ==============
 
 The figures are the views' shortest and longest clock tree paths at the
-smallest input slew, from the views of release run R4, as
+smallest input slew, from the views of release run R5, as
 ``make views-min-period`` reads them (run V1). The insertion delay
 of the top runs from its ``clk`` pin to its registers and to the tiles'
 registers. Your clock tree must deliver the ingress buffer's and
@@ -431,13 +431,13 @@ What is not signed off
 
 Both levels are judged by the sign-off command, and only its SIGNOFF PASS is
 signed off. The release run's verdicts and the open items with their figures
-are in the README, section Release 1.3. These parts of the hand-off rest on the
+are in the README, section Release 1.4. These parts of the hand-off rest on the
 project's own checks or stay open:
 
 - The tile's busiest 1.25 ns shift window. The sign-off command takes power
   over whole cycles of the tile's 5 ns shift phase only, so it cannot judge
   the window. The project's bound from the whole shift cycle stands in
-  (0.361% against 0.6%, run R4), and the top's shift run counts each tile at
+  (0.361% against 0.6%, runs R4 and R5), and the top's shift run counts each tile at
   that bound. The tile's shift map is the whole cycle's drop, not the window's.
 - The Liberty read-back leaves out the top's reset pins, which the block's
   constraints time with ``set_max_delay -ignore_clock_latency``.
