@@ -28,12 +28,11 @@ The tile's views state its register paths' least period exactly. The top's views
 register paths need, 23.6 ps at SS, 6.8 ps at TT and 0.1 ps at FF, and the excess goes once the paths through
 the lockup latches are cut. The latches between tiles already borrow up to 142.6 ps at SS in ``func``
 (``g_chain[6].g_tile[5].u_lockup.u_latch`` in sign-off's report of R4) and none at TT or FF at the 853.3 ps
-period, so the excess seems to follow how far a latch borrows once the period shrinks. The timer warns that a
-least period through latches is a guess (``the least period of clk is a guess: it opens latches``), and the
-model writer's method for them was not traced. A probe outside the target, with the setup uncertainty set to
-0 in the same session, had view and register paths agree within 0.2 ps at SS (802.8 and 802.5 ps), so the
-uncertainty enters the figure through the latch paths; that is how earlier views came to read as the period
-plus the uncertainty.
+period, so the excess seems to follow how far a latch borrows once the period shrinks. The router's timer warns
+that a least period through latches is only an estimate, and the model writer's method for them was not traced.
+A probe outside the target, with the setup uncertainty set to 0 in the same session, had view and register paths
+agree within 0.2 ps at SS (802.8 and 802.5 ps), so the uncertainty enters the figure through the latch paths;
+that is how earlier views came to read as the period plus the uncertainty.
 
 With the latches cut, the top's limit at SS is a register path from a tile's error output into the top's
 error register (``u_tile3/crd_error[0]`` into ``u_errors.crd_error_q[12]``, 24.8 ps of slack in the view's
@@ -62,6 +61,9 @@ minimum-period check against it errs on the safe side. The port budgets are fixe
 port paths does not scale and is given only to show that the budgets, not the registers, hold the top at
 853.3 ps. Nothing was changed in the layouts or views; the insertion figures, which the R4 record read with
 a script outside the project, come from this target and agree.
+
+Run again on release 1.4's views (R5), which time a gate's tied inputs one at a time (P16), the top's figures
+are the same and the tile's views state 813.6, 567.9 and 439.4 ps, again exactly their register paths' period.
 
 Not done: the figure was not traced inside the timer's model writer, whose method is not documented, and
 the shift-mode constraints were not loaded, because the views are written from the functional ones.
