@@ -271,8 +271,10 @@ its findings here.
        sign-off does, and no hold end but ``reg_ack`` in shift parts by
        more than 5 ps. Open: the repair still times output budgets by
        reference pins, 45 ps stricter than sign-off at FF, and the tree
-       stage's repair still keeps slack in hand (391 cells by estimate).
-     - Flow timing on the P8 layout, runs P9, P10, P13, P15, P16 and R4.
+       stage's repair still keeps slack in hand (391 cells by estimate;
+       trial P18 took 224 out and passed, not yet adopted).
+     - Flow timing on the P8 layout, runs P9, P10, P13, P15, P16, P18
+       and R4.
    * - C7
      - The top's global route after the clock tree keeps overflow at the
        spine's mouth (34 tracks in P8, 46 in P9).

@@ -107,5 +107,6 @@ CI (``.ci/run`` with an empty ``HOME``, its steps in four lanes side by side) in
 ============ =============================================== ============ ==================================
 Commit       Beside                                          Time         Result
 ============ =============================================== ============ ==================================
-``4273861``  R5's views and their checks                       473 s        11 passed, 0 failed
+``4273861``  R5's views and their checks                     473 s        11 passed, 0 failed
+``8d7a115``  the top flow of run P18                         420 s        11 passed, 0 failed
 ============ =============================================== ============ ==================================
