@@ -62,8 +62,18 @@ back than on R5, mostly in its fourth round, so the layout has 224 hold cells fe
 area and 0.1% less functional power, and passes sign-off in both power cases. The worst hold at FF narrows
 from +4.8 to +4.4 ps (``beat_data[48]`` into ``u_ingress.g_port[1]``).
 
-The change was not adopted in this release: it changes the top's layout, so it needs the project's own checks
-(skew, flat timing, scan shift simulation, IR maps), recorded sign-off figures in ``runs/signoff.csv`` and a
-release run, which did not fit this release.
+The project's own checks were then run on the same clone (``make check-skew check-flat-timing scan-sim
+check-utilization check-slvt``), all passing::
 
-Not done: skew, flat timing, the scan shift simulation and the views were not run on P18's layout.
+    PASS skew_clk: 65.1 ps (SS), 57.5 ps (FF) over 44723 registers, at most 100 ps
+    PASS skew_scan_ph0 to ph3: 25.1 to 36.6 ps (SS), 39.5 to 47.9 ps (FF)
+    PASS flat_setup: func SS WNS 0.0 ps; func FF 111.7 ps; shift SS 286.8 ps; shift FF 738.2 ps
+    PASS flat_hold: func SS WNS 24.5 ps; func FF 5.1 ps; shift SS 24.5 ps; shift FF 5.1 ps
+    SCAN PASS (both levels)
+    PASS utilization: 49.3% of the core outside the keep-out, target 50% within 2 points
+    PASS slvt_share: 2.17% (3722 of 171676 cells of hornby_xbr), at most 25%
+
+The change was not adopted in release 1.4: it changes the top's layout, so it needs its figures recorded in
+``runs/signoff.csv`` with the change and a release run, which did not fit this release.
+
+Not done: the IR maps and the hand-off views were not drawn or written from P18's layout.
