@@ -19,6 +19,11 @@ export OPENROAD_EXE = $(PLACE_ROUTE_EXE)
 # every cell before detailed routing, which took 11,000 of the top's cells to another threshold voltage.
 export TOP_SETUP_REPAIR_ARGS ?= -few_cells
 
+# The repairs after the clock tree and on the global route, which mend setup and hold, pad only the ends that
+# miss the hold margin. By default they keep hold slack in hand at ends that meet it, where the routed repair
+# mends what routing takes: on release 1.4 this took 224 hold cells out of the top (run P18).
+export TOP_TREE_REPAIR_ARGS ?= -few_cells -hold_missed_only
+
 # The repair on the routed top pads only the ends that miss the hold margin. By default laypnr's repair
 # also keeps slack in hand at ends that meet the margin: on release 1.2 its three rounds padded nearly
 # every egress output again each round (1,077, 757 and 461 hold buffers on paths with 17 ps and more of
