@@ -76,4 +76,10 @@ check-utilization check-slvt``), all passing::
 The change was not adopted in release 1.4: it changes the top's layout, so it needs its figures recorded in
 ``runs/signoff.csv`` with the change and a release run, which did not fit this release.
 
+It was adopted after release 1.4: ``TOP_TREE_REPAIR_ARGS`` of ``tools/tools.mk`` (by default ``-few_cells
+-hold_missed_only``) now drives the repairs after the clock tree and on the global route, the two that P18's
+command line changed; the placement stage's setup repairs keep ``TOP_SETUP_REPAIR_ARGS``. The figures above
+are recorded in ``runs/signoff.csv`` with the change. The release run that builds it from a clean checkout
+is R6.
+
 Not done: the IR maps and the hand-off views were not drawn or written from P18's layout.

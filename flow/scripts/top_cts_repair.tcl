@@ -23,8 +23,10 @@ repair_design_helper
 # Repair hold at the fast corner and setup at the slow one
 # The delay cells are freed for hold. Every ingress pin needs about 50 ps at the fast corner, because its
 # minimum input delay of 0 counts from the mean arrival and the 5% derates part the two clock paths.
+# Only ends that miss the hold margin are padded: slack kept in hand here is mostly taken back by the
+# routed repair's own rounds, which mend what routing changes (224 hold cells fewer, run P18).
 unset_dont_use [get_lib_cells */HB*]
-repair_timing_helper {*}$::env(TOP_SETUP_REPAIR_ARGS)
+repair_timing_helper {*}$::env(TOP_TREE_REPAIR_ARGS)
 # The delay cells gather at the pins they pad, several to a pin, and their own pins then crowd the tracks
 # above them. Padding on each side keeps them apart when they are legalized, here and in later repairs.
 if {[env_var_exists_and_non_empty TOP_HOLD_CELL_PAD] && $::env(TOP_HOLD_CELL_PAD) > 0} {

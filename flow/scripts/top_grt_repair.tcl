@@ -94,7 +94,7 @@ for {set round 1} {$round <= 3} {incr round} {
 # which no limit asks for.
 if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
   unset_dont_use [get_lib_cells */HB*]
-  repair_timing_helper {*}$::env(TOP_SETUP_REPAIR_ARGS)
+  repair_timing_helper {*}$::env(TOP_TREE_REPAIR_ARGS)
   detailed_placement
 }
 global_route -end_incremental
