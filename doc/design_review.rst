@@ -269,12 +269,12 @@ its findings here.
        with two inputs on one signal, which the router's timer switches
        together; the reports and views now time them one by one, as
        sign-off does, and no hold end but ``reg_ack`` in shift parts by
-       more than 5 ps. Open: the repair still times output budgets by
-       reference pins, 45 ps stricter than sign-off at FF, and the tree
-       stage's repair still keeps slack in hand (391 cells by estimate;
-       trial P18 took 224 out and passed, not yet adopted).
-     - Flow timing on the P8 layout, runs P9, P10, P13, P15, P16, P18
-       and R4.
+       more than 5 ps. The repairs after the clock tree and on the global
+       route now also pad only ends that miss (P18, release 1.5: 3,138
+       hold cells). Open: the repair still times output budgets by
+       reference pins, 45 ps stricter than sign-off at FF.
+     - Flow timing on the P8 layout, runs P9, P10, P13, P15, P16, P18,
+       R4 and R6.
    * - C7
      - The top's global route after the clock tree keeps overflow at the
        spine's mouth (34 tracks in P8, 46 in P9).

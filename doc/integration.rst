@@ -3,7 +3,7 @@ Hornby-XBR integration notes
 =============================
 
 Hornby-XBR is delivered as one hard block, ``hornby_xbr``, of
-191.538 x 592.920 um in ASAP7 (the die of runs P10 and R2 to R5). It contains eight copies of the hardened tile
+191.538 x 592.920 um in ASAP7 (the die of runs P10 and R2 to R6). It contains eight copies of the hardened tile
 ``xbr_tile`` and no other macros. The ingress buffer abuts its south edge,
 and the output-queue memories abut its west edge (outputs 0 to 15) and east
 edge (outputs 16 to 31). The block runs its core at 1.171875 GHz and its
@@ -71,10 +71,13 @@ Clock         Period      Use at the boundary
 The port budgets count from the mean clock arrival at the block's registers.
 You must therefore clock the ingress buffer and the output queues so that
 their registers see ``clk`` at that mean arrival, or budget the difference.
-On the routed block of release runs R4 and R5 the mean clock arrival that the budgets
-count from stands 624.2 ps after the ``clk`` pin at SS, 446.7 ps at TT and
-346.4 ps at FF, and the ``reg_clk`` mean 636.6, 453.5 and 350.4 ps after its
-pin (the sign-off command's figures).
+On the routed block of release run R6 the mean clock arrival that the budgets
+count from stands 617.5 ps after the ``clk`` pin at SS, 442.1 ps at TT and
+343.3 ps at FF, and the ``reg_clk`` mean 606.4, 431.9 and 334.0 ps after its
+pin (the sign-off command's figures). Release 1.4's were 624.2, 446.7 and
+346.4 ps, and 636.6, 453.5 and 350.4 ps: the routed repair, which balances
+the top's own trees against the tiles' clock pins, put one delay pad (about
+28 ps) fewer on the ``reg_clk`` tree in R6.
 
 The budgets give the neighbours the following shares of a cycle.
 
@@ -180,14 +183,14 @@ top's sign-off configuration reads them from there.
 
 The static drop is held to 1.8% at the top and 0.6% in each tile at the
 measured power, which gives 3% at 1.25 times that power. The functional case
-(sustained permutation traffic) reads 0.82% on VDD and 0.83% on VSS at the
-top and 0.296% on VDD and 0.257% on VSS in the tile (runs R4 and R5). The tile's busiest shift
+(sustained permutation traffic) reads 0.81% on VDD and 0.84% on VSS at the
+top and 0.296% on VDD and 0.257% on VSS in the tile (run R6). The tile's busiest shift
 window cannot be measured by the sign-off command, which takes power over
 whole cycles of the tile's 5 ns phase only. It is bounded from the whole shift
-cycle: 0.361% in the tile, at 14.0 mW a tile (runs R4 and R5, ``make
+cycle: 0.361% in the tile, at 14.0 mW a tile (run R6, ``make
 check-shift-ir``). The top's shift window holds whole ``scan_clk`` cycles, so
 the sign-off command solves it, with each tile counted at that bound: 0.84% on
-VDD and 0.90% on VSS (runs R4 and R5). The maps in ``doc/images/ir/`` are drawn by
+VDD and 0.90% on VSS (run R6). The maps in ``doc/images/ir/`` are drawn by
 ``make ir-maps`` from those runs; the tile's shift map is its whole shift
 cycle's, and the window bound is four times that drop.
 
@@ -273,11 +276,11 @@ in your own constraints, as the block's constraints do.
 Insertion delay   slow           typical        fast
 ================= ============== ============== ==============
 tile              175 to 215 ps  124 to 152 ps  94 to 118 ps
-top               560 to 663 ps  403 to 480 ps  301 to 385 ps
+top               554 to 658 ps  398 to 473 ps  299 to 379 ps
 ================= ============== ============== ==============
 
 The figures are the views' shortest and longest clock tree paths at the
-smallest input slew, from the views of release run R5, as
+smallest input slew, from the views of release run R6, as
 ``make views-min-period`` reads them (run V1). The insertion delay
 of the top runs from its ``clk`` pin to its registers and to the tiles'
 registers. Your clock tree must deliver the ingress buffer's and
@@ -286,13 +289,13 @@ the output queues' clock at that delay, or you must budget the difference.
 Each view states a minimum period at ``clk``. The tile's is the least period
 of its register paths. The top's is higher at SS and TT, because the timer
 counts the paths out of the chains' lockup latches, which borrow, into it
-(``make views-min-period``, run V1 on R4's layouts):
+(``make views-min-period`` on R6's layouts; run V1 found the cause on R4's):
 
 ================= ============== ============== ==============
 Top, ``clk``      slow           typical        fast
 ================= ============== ============== ==============
-View's figure     852.2 ps       619.5 ps       510.6 ps
-Register paths    828.5 ps       612.7 ps       510.5 ps
+View's figure     852.2 ps       620.2 ps       500.4 ps
+Register paths    829.5 ps       594.7 ps       500.2 ps
 ================= ============== ============== ==============
 
 The register paths include the 26 ps of setup uncertainty. The lockup
@@ -431,13 +434,13 @@ What is not signed off
 
 Both levels are judged by the sign-off command, and only its SIGNOFF PASS is
 signed off. The release run's verdicts and the open items with their figures
-are in the README, section Release 1.4. These parts of the hand-off rest on the
+are in the README, section Release 1.5. These parts of the hand-off rest on the
 project's own checks or stay open:
 
 - The tile's busiest 1.25 ns shift window. The sign-off command takes power
   over whole cycles of the tile's 5 ns shift phase only, so it cannot judge
   the window. The project's bound from the whole shift cycle stands in
-  (0.361% against 0.6%, runs R4 and R5), and the top's shift run counts each tile at
+  (0.361% against 0.6%, run R6), and the top's shift run counts each tile at
   that bound. The tile's shift map is the whole cycle's drop, not the window's.
 - The Liberty read-back leaves out the top's reset pins, which the block's
   constraints time with ``set_max_delay -ignore_clock_latency``.

@@ -136,8 +136,8 @@ commit and a clean tree::
     LIB PASS   hornby_xbr at SS, TT and FF: 5160 port checks each, at most 0.94 ps above and 8.92 ps below
                the layout's slack (reg_addr[4] setup at SS); 20 checks found no path in the layout's timing
                nor in the view, and the reset pins are left out by design of the check
-    Verdict: EQUIVALENT (exit 0)   both netlists against the RTL (scan_en held at 0; at the top scan_mode
-               too, the tiles as black boxes compared at their pins)
+    EQUIV PASS both netlists equivalent to the RTL by the equivalence checker
+               (scan_en held at 0; at the top scan_mode too, the tiles as black boxes compared at their pins)
     SCAN PASS  both levels, every chain loaded and unloaded from the chain definitions alone
 
 The top's slow Liberty view states a minimum period of 874.4 ps at ``clk`` (878.1 ps in R1), and its clock

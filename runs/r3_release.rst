@@ -136,8 +136,8 @@ passed``)::
     LIB PASS   hornby_xbr at SS, TT and FF: 5160 port checks each, at most 0.88 ps above and 10.23 ps below
                the layout's slack (req_valid[26] hold at SS); 20 checks found no path in the layout's timing
                nor in the view
-    Verdict: EQUIVALENT (exit 0)   both netlists against the RTL (scan_en held at 0; at the top scan_mode
-               too)
+    EQUIV PASS both netlists equivalent to the RTL by the equivalence checker
+               (scan_en held at 0; at the top scan_mode too)
     SCAN PASS  both levels, every chain loaded and unloaded from the chain definitions alone
 
 The top's slow Liberty view states a minimum period of 847.9 ps at ``clk`` (874.4 ps in R2), and its clock

@@ -78,8 +78,8 @@ timing views equal those of P16's trial on R4's layouts byte for byte. ``make vi
     LIB PASS   hornby_xbr at SS, TT and FF: 5160 port checks each, at most 0.82 ps above and 1.11 ps below
                the layout's slack (egr_data[76] setup at SS), within the band of 5 ps on either side; 20
                checks found no path in the layout's timing nor in the view
-    Verdict: EQUIVALENT (exit 0)   both netlists against the RTL (scan_en held at 0; at the top scan_mode
-               too)
+    EQUIV PASS both netlists equivalent to the RTL by the equivalence checker
+               (scan_en held at 0; at the top scan_mode too)
     SCAN PASS  both levels, every chain loaded and unloaded from the chain definitions alone
 
 R4's top views had read up to 10.24 ps below the layout (``req_valid[26]`` hold at SS).

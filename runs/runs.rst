@@ -5,7 +5,7 @@ One row a run that decided something. Slack is at the slow corner (SS, 0.63 V, 1
 setup uncertainty unless a row says otherwise. Placed figures use ideal clocks and the placer's wire estimate. A dash
 means the run did not reach the stage that gives the figure. Each run has a record of its own,
 whose title begins with the run's name. The top's WNS of +0.0 ps from P10 on is a lockup latch that borrows, whose
-slack is zero by definition; the worst edge-triggered end of R4 has +1.7 ps (record V1).
+slack is zero by definition; the worst edge-triggered end of R4 has +1.7 ps (record V1), that of R6 +2.2 ps.
 
 ====== ============= =========================== ========= ========== ========== ============== ========= ==========
 Run    Level         Stage reached               WNS ps    TNS ps     Hold ps    GR overflow    DRC       Area um2
@@ -48,4 +48,5 @@ P16    hornby_xbr    R4 layout, flow timing      +0.0      0          +4.8      
 P17    hornby_xbr    P6 variant g6 rebuilt       -58.2     -246       -10.6      -              -         -
 R5     both          release 1.4, top figures    +0.0      0          +4.8       0              0         4,700
 P18    hornby_xbr    routed, whole sign-off      +0.0      0          +4.4       0              0         4,672
+R6     both          release 1.5, top figures    +0.0      0          +4.4       0              0         4,672
 ====== ============= =========================== ========= ========== ========== ============== ========= ==========
