@@ -1,5 +1,5 @@
 P10: the top's logic kept in the strip, the clock pads spread, and the routed top on the T11 tile
-===============================================================================================
+=================================================================================================
 
 P10 rebuilt the top on the T11 tile (die 191.54 x 592.92 um, 113,567 um2) with the fixes below, each
 judged at placement and at global route after the clock tree, and then routed, repaired in three ECO rounds
@@ -54,7 +54,7 @@ P10, fixes 1 to 3                 3             22            1 track each on 22
 
 After fixes 1 to 3 no overflow edge holds a clock net. Global route after the tree and its repair ended
 with 14 tracks on 14 edges, each one track over the router's reduced capacity with free raw tracks
-(``GRT-9010 14 gcell edges exceed the adjusted capacity by 14 tracks; all have free tracks``), at a worst
+(14 edges over their adjusted capacity by 14 tracks, all with free tracks, by the router's log), at a worst
 setup slack of 0.0 ps and hold of +2.4 ps. Detailed routing was started from there and ended with no
 violation; the rule that detailed routing starts from zero overflow was therefore not met, by 14 tracks.
 

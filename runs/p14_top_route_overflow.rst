@@ -3,8 +3,8 @@ P14: the top's global route without overflow
 
 P14 takes class 7 (Global-route overflow) at the top. In P10 and in release runs R1 and R2 the top's global
 route after the clock tree overflowed 22 gcell edges by one track each, and the route after its repair 14,
-each one track over the router's reduced capacity with free raw tracks (``GRT-9010 14 gcell edges exceed the
-adjusted capacity by 14 tracks; all have free tracks``); detailed routing started from there. The earlier
+each one track over the router's reduced capacity with free raw tracks (as the router's log reported: 14 edges
+over their adjusted capacity by 14 tracks, all with free tracks); detailed routing started from there. The earlier
 attempts are in the records of P9 (clock pads spread) and P10 (loose logic into the strip, 100 rounds of the
 global router, the clock cluster's pads at their runs), which took the count from 46 to 22 and the clock nets
 off the edges of the first route. The route after the repair in R2, however, still held two clock leaf nets

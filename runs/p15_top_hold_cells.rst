@@ -1,5 +1,5 @@
 P15: the flow's routed timing against sign-off's, and the hold cells that no mode needs
-======================================================================================
+=======================================================================================
 
 P15 closes the remainder of class 6 of the closure work (the flow's timing against sign-off's): after P13 the
 flow's per-mode report agreed with sign-off on the worst figures, but counted port budgets from the plain mean

@@ -1,5 +1,5 @@
 T11: the tile rebuilt without the obstruction widening, signed off
-=================================================================
+==================================================================
 
 T11 rebuilt the tile from its floorplan with the scripts of commit b306c99, in which the routing obstructions
 cover the keep-out itself and no longer reach 0.144 um past it (``make -f flow/flow.mk flow-tile-restart

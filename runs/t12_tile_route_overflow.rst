@@ -11,9 +11,8 @@ Cause
 Every overflow edge was vertical (M3 and M5) in the spine band, at x 36 to 44 um and y 54 to 76 um, on the
 nets of the registers and selection logic that the band holds, and the router's summary put the tightest area
 there at 109% of what detailed routing can fill, with 2.5% of the die above 100%. The placer's own routing
-estimate of the same place at the end of global placement already read over its aim::
-
-    [INFO GPL-0047] Routing estimate: top 1% at 1.074 of the target, top 5% 0.778 horizontal, 1.019 vertical
+estimate of the same place at the end of global placement already read over its aim: the top 1% of the
+tile at 1.074 of the target, the top 5% at 0.778 horizontally and 1.019 vertically.
 
 The routability-driven placement swells cells until the routing demand in a place meets the router's capacity
 (the aim of 1.0 by default), and stops once the density overflow is met, here with the top 1% of the tile
@@ -45,8 +44,8 @@ Flow setup / hold, final (ps)       +23.4 / +3.0           +38.3 / +5.7
 Floorplan check, utilization        49.6%, 18,394 cells    49.3%, 18,232 cells
 =================================== ====================== ======================
 
-The route after the repair stores no congestion marker (``GRT-1279 This global route stored no congestion
-markers``), so detailed routing starts from zero overflow. The flow's power estimate rose from 21.4 to 22.9 mW;
+The route after the repair stores no congestion marker (the router's log says so), so detailed routing starts
+from zero overflow. The flow's power estimate rose from 21.4 to 22.9 mW;
 sign-off's figures of the tile are those of release run R3.
 
 The whole sign-off runs of the tile on that layout, with ``--record`` (see the record of P14)::
