@@ -272,9 +272,12 @@ its findings here.
        more than 5 ps. The repairs after the clock tree and on the global
        route now also pad only ends that miss (P18, release 1.5: 3,138
        hold cells). Open: the repair still times output budgets by
-       reference pins, 45 ps stricter than sign-off at FF.
+       reference pins, 45 ps stricter than sign-off at FF; the tile's
+       flow counts its budgets from a reference pin chosen after the
+       tree over two corners, 3.3 ps later at FF than sign-off's, which
+       leaves its inputs' hold 4.2 ps kinder in the flow (T13).
      - Flow timing on the P8 layout, runs P9, P10, P13, P15, P16, P18,
-       R4 and R6.
+       R4, R6 and T13.
    * - C7
      - The top's global route after the clock tree keeps overflow at the
        spine's mouth (34 tracks in P8, 46 in P9).

@@ -49,4 +49,5 @@ P17    hornby_xbr    P6 variant g6 rebuilt       -58.2     -246       -10.6     
 R5     both          release 1.4, top figures    +0.0      0          +4.8       0              0         4,700
 P18    hornby_xbr    routed, whole sign-off      +0.0      0          +4.4       0              0         4,672
 R6     both          release 1.5, top figures    +0.0      0          +4.4       0              0         4,672
+T13    xbr_tile      R6 layout, hold reference   -         -          +1.9       -              -         -
 ====== ============= =========================== ========= ========== ========== ============== ========= ==========

@@ -297,3 +297,41 @@ views-min-period:
 	$(call views_min_period_run,hornby_xbr,slow,$(VIEWS_LIBS_slow) $(VIEWS_TILE)/xbr_tile_slow.lib,$(TOP_BASE),$(VIEWS_TOP_SDC))
 	$(call views_min_period_run,hornby_xbr,typical,$(VIEWS_LIBS_typical) $(VIEWS_TILE)/xbr_tile_typical.lib,$(TOP_BASE),$(VIEWS_TOP_SDC))
 	$(call views_min_period_run,hornby_xbr,fast,$(VIEWS_LIBS_fast) $(VIEWS_TILE)/xbr_tile_fast.lib,$(TOP_BASE),$(VIEWS_TOP_SDC))
+
+# The tile's input hold at FF against the pin that its budgets count from (run T13)
+# Three sessions on the routed tile, each timing the end HOLD_END: the flow's final constraints and parasitics
+# with the flow's corners; sign-off's constraints and parasitics of its fast session; and the same with the
+# flow's reference pin put in place of sign-off's. Needs the tile's sign-off run under build/signoff.
+HOLD_REFERENCE_WORK = $(VIEWS_CHECKS)/hold_reference
+HOLD_SIGNOFF_FAST  ?= $(VIEWS_ROOT)/build/signoff/xbr_tile-func
+HOLD_END           ?= g_output[2].u_output.u_egress.crd_return_q$$_SDFF_PP0_/D
+HOLD_PORT          ?= crd_return[2]
+
+# The reference pin of a port's minimum input delay in a constraints file
+hold_reference_pin = $$(grep -F -- '-min' $(1) | grep -F '{$(HOLD_PORT)}' | sed -n 's/.*-reference_pin \[get_pins {\([^}]*\)}\].*/\1/p' | head -1)
+
+# One session: case, corners, constraints, their time unit, parasitics, reference pin
+define hold_reference_run
+	@HOLD_CASE=$(1) HOLD_CORNERS="$(2)" HOLD_SDC=$(3) HOLD_SDC_UNITS=$(4) HOLD_SPEF=$(5) HOLD_REFERENCE="$(6)" \
+	  HOLD_ODB=$(TILE_BASE)/6_final.odb HOLD_END='$(HOLD_END)' HOLD_LIBS_slow="$(VIEWS_LIBS_slow)" \
+	  HOLD_LIBS_typical="$(VIEWS_LIBS_typical)" HOLD_LIBS_fast="$(VIEWS_LIBS_fast)" \
+	  $(VIEWS_ROUTER_SESSION) $(VIEWS_ROOT)/flow/scripts/tile_hold_reference.tcl > $(HOLD_REFERENCE_WORK)/$(1).log 2>&1 \
+	  || { tail -20 $(HOLD_REFERENCE_WORK)/$(1).log; exit 1; }
+	@grep "^hold_reference: $(1)," $(HOLD_REFERENCE_WORK)/$(1).log || { echo "hold_reference: $(1) gave no figure"; exit 1; }
+endef
+
+.PHONY: tile-hold-reference
+tile-hold-reference:
+	@mkdir -p $(HOLD_REFERENCE_WORK)
+	@test -f $(HOLD_SIGNOFF_FAST)/timing/func/FF/effective.sdc || { echo "hold_reference: no sign-off run of the tile"; exit 1; }
+	@flow_pin=$(call hold_reference_pin,$(TILE_BASE)/6_final.sdc); \
+	  signoff_pin=$(call hold_reference_pin,$(HOLD_SIGNOFF_FAST)/timing/func/FF/effective.sdc); \
+	  test -n "$$flow_pin" -a -n "$$signoff_pin" || { echo "hold_reference: no reference pin found"; exit 1; }; \
+	  $(VIEWS_PYTHON) -c 'import sys; s = open(sys.argv[1]).read(); n = s.count(sys.argv[2]); \
+	    open(sys.argv[4], "w").write(s.replace(sys.argv[2], sys.argv[3])); sys.exit(n == 0)' \
+	    $(HOLD_SIGNOFF_FAST)/timing/func/FF/effective.sdc "$$signoff_pin" "$$flow_pin" \
+	    $(HOLD_REFERENCE_WORK)/signoff_flow_reference.sdc || { echo "hold_reference: pin not replaced"; exit 1; }; \
+	  echo "$$flow_pin" > $(HOLD_REFERENCE_WORK)/flow_pin.txt; echo "$$signoff_pin" > $(HOLD_REFERENCE_WORK)/signoff_pin.txt
+	$(call hold_reference_run,flow,slow typical fast,$(TILE_BASE)/6_final.sdc,ps,$(TILE_BASE)/6_final.spef,$$(cat $(HOLD_REFERENCE_WORK)/flow_pin.txt))
+	$(call hold_reference_run,signoff,fast,$(HOLD_SIGNOFF_FAST)/timing/func/FF/effective.sdc,ns,$(HOLD_SIGNOFF_FAST)/parasitics/FF.spef,$$(cat $(HOLD_REFERENCE_WORK)/signoff_pin.txt))
+	$(call hold_reference_run,signoff_flow_reference,fast,$(HOLD_REFERENCE_WORK)/signoff_flow_reference.sdc,ns,$(HOLD_SIGNOFF_FAST)/parasitics/FF.spef,$$(cat $(HOLD_REFERENCE_WORK)/flow_pin.txt))

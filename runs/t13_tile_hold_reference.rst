@@ -1,0 +1,67 @@
+T13: the tile's input hold, counted from another reference pin in the flow than in sign-off
+===========================================================================================
+
+Since T12 the tile's worst hold at FF in sign-off is +1.9 ps, on the credit input ``crd_return[2]`` into
+``g_output[2].u_output.u_egress.crd_return_q``, while the flow, whose routed repair keeps 5 ps of hold margin,
+reads its worst hold at +5.7 ps on a register path. Part of the gap (0.6 to 1.1 ps) had been put down to the
+flow's extraction against sign-off's parasitics; the rest was not found. T13 finds it. It is part of class 6
+(flow timing against sign-off).
+
+Run
+---
+
+``make tile-hold-reference`` (``scripts/views.mk``, script ``flow/scripts/tile_hold_reference.tcl``) times that
+end at FF on the routed tile in three sessions of the router's timer, with the gates' tied inputs timed one by
+one as sign-off does:
+
+1. ``flow``: the tile's final constraints and parasitics as the flow wrote them, with the slow, typical and
+   fast corners loaded;
+2. ``signoff``: sign-off's constraints and parasitics of its fast session (``build/signoff/xbr_tile-func``),
+   the fast corner alone;
+3. ``signoff_flow_reference``: the same, with the flow's reference pin put in place of sign-off's.
+
+It ran on release run R6's tile (commit ``160f346``), which equals the tile of T12 and R3 to R5 byte for byte,
+in 8 s. The target fails when the sign-off run or a reference pin is missing (tried with a missing run folder
+and an unknown port).
+
+Results
+-------
+
+=========================== ============================================ ============= ===============
+Session                     Reference pin of the port budgets            Its arrival   Hold slack
+                                                                         at FF         at FF
+=========================== ============================================ ============= ===============
+flow                        ``g_output[2].u_output.u_fifo.g_entry[7]     107.19 ps     +6.16 ps
+                            .value[8]``
+signoff                     ``g_output[0].u_output.u_fifo.g_entry[11]    102.88 ps     +1.94 ps
+                            .value[18]``
+signoff_flow_reference      the flow's pin                               106.22 ps     +5.28 ps
+=========================== ============================================ ============= ===============
+
+(The arrival is the clock network delay that each path launches from, at the early derate; the capture
+flop's clock arrives at 128.53 ps in the flow's session and 127.97 ps in sign-off's.) The second row matches
+sign-off's own report of R6 (+1.9 ps, same reference pin and arrival).
+
+Cause
+-----
+
+The tile's constraints count every port budget from one register, the one nearest the mean clock arrival,
+chosen by the procedure that sign-off's SDC helpers provide. The flow reads its constraints again once the
+clock tree is built (``flow/scripts/tile_cts_repair.tcl``), on the placer's wire estimate and with the slow and
+fast corners loaded, so the pin is the one whose worst distance from the mean over both corners is least; every
+later stage keeps it in the SDC that it writes. Sign-off times each corner in a session of its own on the
+extracted layout, and so takes at FF the pin nearest FF's own mean.
+
+On R6's tile the flow's pin arrives 3.34 ps later at FF than sign-off's, in sign-off's own timing, so every
+minimum input budget at FF starts 3.34 ps later in the flow and every input path reads 3.34 ps more hold slack
+there. The other 0.88 ps of the 4.22 ps gap on this end is the flow's extraction with three corners loaded,
+which puts the same pin 0.97 ps later (107.19 against 106.22 ps). The repair saw +6.16 ps on this end, above
+its 5 ps margin, and left it alone.
+
+Not fixed
+---------
+
+The tile's routed repair could count its budgets from the pin that each corner's own mean gives, as the
+top's per-mode timing report counts them since P15, or choose the pin again on the routed tile. Either changes
+the tile and hence the top, and needs the tile's and the top's sign-off records and a release run again, which
+did not fit this release. The tile's hold passes at +1.9 ps, and the gap is listed among the known weaknesses.
