@@ -65,3 +65,11 @@ The tile's routed repair could count its budgets from the pin that each corner's
 top's per-mode timing report counts them since P15, or choose the pin again on the routed tile. Either changes
 the tile and hence the top, and needs the tile's and the top's sign-off records and a release run again, which
 did not fit this release. The tile's hold passes at +1.9 ps, and the gap is listed among the known weaknesses.
+
+One trial, on a scratch copy of the tile's flow constraints from commit ``3f15fd3``, counted every minimum
+budget from a second reference pin, the register nearest the fast corner's mean, given with ``-add_delay``
+beside the maximum budgets' pin nearest the slow corner's mean. The router's timer then read the worst hold
+at -262 ps after the clock tree (-59 ps on release 1.5's tile), its repairs added 7,421 hold buffers (469 on
+the release's tile), and the routed tile held 25,198 cells, 57.7% of its core, so the floorplan check
+failed. The cause of that reading was not traced, and this form of the fix was dropped; the other way is to give
+each corner its own budgets, as the top's per-mode report does. The trial was not kept.
