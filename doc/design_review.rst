@@ -274,8 +274,9 @@ its findings here.
        hold cells). Open: the repair still times output budgets by
        reference pins, 45 ps stricter than sign-off at FF; the tile's
        flow counts its budgets from a reference pin chosen after the
-       tree over two corners, 3.3 ps later at FF than sign-off's, which
-       leaves its inputs' hold 4.2 ps kinder in the flow (T13).
+       tree on estimated wires, which the routed wires move 3.3 ps later
+       at FF than sign-off's, so its inputs' hold reads 4.2 ps kinder in
+       the flow (T13).
      - Flow timing on the P8 layout, runs P9, P10, P13, P15, P16, P18,
        R4, R6 and T13.
    * - C7

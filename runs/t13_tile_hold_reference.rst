@@ -48,21 +48,24 @@ Cause
 The tile's constraints count every port budget from one register, the one nearest the mean clock arrival,
 chosen by the procedure that sign-off's SDC helpers provide. The flow reads its constraints again once the
 clock tree is built (``flow/scripts/tile_cts_repair.tcl``), on the placer's wire estimate and with the slow and
-fast corners loaded, so the pin is the one whose worst distance from the mean over both corners is least; every
-later stage keeps it in the SDC that it writes. Sign-off times each corner in a session of its own on the
-extracted layout, and so takes at FF the pin nearest FF's own mean.
+fast corners loaded, and every later stage keeps that pin in the SDC that it writes. Sign-off times each
+corner in a session of its own on the extracted, routed layout, and takes at FF the pin nearest FF's mean
+there.
 
-On R6's tile the flow's pin arrives 3.34 ps later at FF than sign-off's, in sign-off's own timing, so every
-minimum input budget at FF starts 3.34 ps later in the flow and every input path reads 3.34 ps more hold slack
-there. The other 0.88 ps of the 4.22 ps gap on this end is the flow's extraction with three corners loaded,
-which puts the same pin 0.97 ps later (107.19 against 106.22 ps). The repair saw +6.16 ps on this end, above
-its 5 ps margin, and left it alone.
+When the flow chose it, the flow's pin stood 0.26 ps after the mean at FF and 0.04 ps before it at SS (printed
+by a scratch copy of the constraints on the same flow, below). On the routed tile, in sign-off's timing at FF,
+its clock arrives 3.87 ps after the mean (117.26 against 113.39 ps, midway between early and late), and 3.34 ps
+after sign-off's own pin at the early derate. The clock tree's routed wires thus moved the pin 3.6 ps off the
+mean after it was chosen: every minimum input budget at FF starts 3.34 ps later in the flow, and every input
+path reads 3.34 ps more hold slack there. The other 0.88 ps of the 4.22 ps gap on this end is the flow's
+extraction with three corners loaded, which puts the same pin 0.97 ps later (107.19 against 106.22 ps). The
+flow's repairs saw +6.16 ps on this end, above their 5 ps margin, and left it alone.
 
 Not fixed
 ---------
 
-The tile's routed repair could count its budgets from the pin that each corner's own mean gives, as the
-top's per-mode timing report counts them since P15, or choose the pin again on the routed tile. Either changes
+The tile's flow could choose the pin again on the routed wires before its last repair, or count its budgets
+from each corner's own mean, as the top's per-mode timing report counts them since P15. Either changes
 the tile and hence the top, and needs the tile's and the top's sign-off records and a release run again, which
 did not fit this release. The tile's hold passes at +1.9 ps, and the gap is listed among the known weaknesses.
 
@@ -71,5 +74,11 @@ budget from a second reference pin, the register nearest the fast corner's mean,
 beside the maximum budgets' pin nearest the slow corner's mean. The router's timer then read the worst hold
 at -262 ps after the clock tree (-59 ps on release 1.5's tile), its repairs added 7,421 hold buffers (469 on
 the release's tile), and the routed tile held 25,198 cells, 57.7% of its core, so the floorplan check
-failed. The cause of that reading was not traced, and this form of the fix was dropped; the other way is to give
-each corner its own budgets, as the top's per-mode report does. The trial was not kept.
+failed. The cause of that reading was not traced, and this form of the fix was dropped. The trial was not
+kept.
+
+A second scratch copy printed the chosen pin's distance from each corner's mean as the constraints were read
+after the tree (the 0.26 and -0.04 ps above) and moved every minimum input budget earlier by the larger, 0.26
+ps; its tile passed the floorplan check. A shift taken at that stage cannot cover the 3.3 ps that the routed
+wires add later, so it was not kept either: the pin has to be chosen, or its offset measured, on the routed
+tile.
