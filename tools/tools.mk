@@ -30,6 +30,9 @@ export TOP_TREE_REPAIR_ARGS ?= -few_cells -hold_missed_only
 # hold in its own view), 2,142 cells that no mode or corner needs.
 export TOP_ECO_REPAIR_ARGS ?= -few_cells -hold_missed_only
 
+# The repair on the routed tile pads only the ends that miss the hold margin on its extracted wires.
+export TILE_ECO_REPAIR_ARGS ?= -few_cells -hold_missed_only
+
 # The spine's nets are held to their layers by the router's own command, which this hook runs.
 export TOP_NET_LAYERS_HOOK ?= $(TOOLS_ROOT)/tools/hooks/net_layers.tcl
 
