@@ -26,7 +26,7 @@ TILE_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
 
 TILE_STEPS := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 2_floorplan \
   3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp 3_place \
-  4_1_cts 4_cts 5_1_grt 5_2_route 5_3_fillcell 5_route 6_1_fill 6_final
+  4_1_cts 4_cts 5_1_grt 5_2_route 5_3_fillcell 5_route 5_4_eco 6_1_fill 6_final
 TILE_DEFS ?= 2_1_floorplan 2_floorplan 3_3_place_gp 3_place
 
 .PHONY: flow-tile-floorplan flow-tile-place flow-tile-cts flow-tile-grt flow-tile-route flow-tile-final \
@@ -66,10 +66,38 @@ flow-tile-grt: flow-tile-cts
 flow-tile-route: flow-tile-grt
 	$(TILE_MAKE) route
 	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk TILE_DEFS="5_2_route 5_route" flow-tile-defs
+	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk $(TILE_RESULTS)/5_4_eco.done
+
+# Repair hold on the routed tile, once after each detailed route
+# Each round extracts the wires of the stage before it as sign-off extracts them, with OpenROAD (see the
+# top's extraction in flow/top.mk), chooses the budgets' reference register again on them and repairs
+# hold. One round is run: a second one, on the wires that the first one's cells got, padded a credit
+# input 11 ps past its margin, which the top's credit setup pays (run T14).
+TILE_EXTRACTOR   ?= openroad
+TILE_ECO_ROUNDS  ?= 1
+TILE_EXTRACT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+$(TILE_RESULTS)/5_4_eco.done: $(TILE_RESULTS)/5_3_fillcell.odb
+	@for round in $(TILE_ECO_ROUNDS); do \
+	  stage=$$([ $$round = 1 ] && echo 5_3_fillcell || echo 5_route); \
+	  echo "flow: routed repair of the tile, round $$round on $$stage"; \
+	  rm -f $(TILE_RESULTS)/$$stage.def; \
+	  $(MAKE) -f $(FLOW_ROOT)/flow/flow.mk TILE_DEFS=$$stage flow-tile-defs || exit 1; \
+	  TOP_EXTRACT_LEFS="$(TILE_EXTRACT_LEFS)" STAGE_DEF=$(TILE_RESULTS)/$$stage.def \
+	    STAGE_SPEF=$(TILE_RESULTS)/5_4_eco_$$round.spef RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	    $(TILE_EXTRACTOR) -exit -no_init -threads $(FLOW_CORES) $(FLOW_ROOT)/flow/scripts/top_extract.tcl \
+	    > $(TILE_RESULTS)/5_4_eco_$$round.spef.log 2>&1 || { tail -20 $(TILE_RESULTS)/5_4_eco_$$round.spef.log; exit 1; }; \
+	  $(TILE_MAKE) TILE_ECO_STAGE=$$stage TILE_ECO_SPEF=$(TILE_RESULTS)/5_4_eco_$$round.spef run \
+	    RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/tile_eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round || exit 1; \
+	done
+	rm -f $(TILE_RESULTS)/6_1_fill.odb $(TILE_RESULTS)/6_1_fill.sdc $(TILE_RESULTS)/6_final.* $(TILE_RESULTS)/5_route.def
+	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk TILE_DEFS=5_route flow-tile-defs
+	touch $@
 
 # Write 6_final.odb, .def, .v, .spef and .gds
 flow-tile-final: flow-tile-route
-	$(TILE_MAKE) finish
+	$(TILE_MAKE) -o $(TILE_RESULTS)/5_route.odb -o $(TILE_RESULTS)/5_route.sdc finish
 	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk TILE_CHECKED=6_final flow-tile-check
 
 # Run again from one step up to a goal, for example TILE_FROM=4_1_cts TILE_GOAL=grt after a change to the tree
@@ -81,7 +109,7 @@ flow-tile-restart:
 	@found=0; \
 	  for step in $(TILE_STEPS); do \
 	    if [ $$step = $(TILE_FROM) ]; then found=1; fi; \
-	    if [ $$found = 1 ]; then rm -f $(TILE_RESULTS)/$$step.odb $(TILE_RESULTS)/$$step.sdc; fi; \
+	    if [ $$found = 1 ]; then rm -f $(TILE_RESULTS)/$$step.odb $(TILE_RESULTS)/$$step.sdc $(TILE_RESULTS)/$$step.done; fi; \
 	  done; \
 	  if [ $$found = 0 ]; then echo "flow: no step $(TILE_FROM)"; exit 1; fi
 	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk flow-tile-$(TILE_GOAL)

@@ -73,6 +73,11 @@ export TILE_FLOW_SDC         ?= $(SDC_FILE)
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN  = 5
 
+# Routed repair
+# Each round of the repair on the routed tile reads a stage and that stage's extracted wires.
+export TILE_ECO_STAGE ?= 5_3_fillcell
+export TILE_ECO_SPEF  ?= $(RESULTS_DIR)/5_4_eco_1.spef
+
 # Routing layers
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
