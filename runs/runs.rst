@@ -50,4 +50,5 @@ R5     both          release 1.4, top figures    +0.0      0          +4.8      
 P18    hornby_xbr    routed, whole sign-off      +0.0      0          +4.4       0              0         4,672
 R6     both          release 1.5, top figures    +0.0      0          +4.4       0              0         4,672
 T13    xbr_tile      R6 layout, hold reference   -         -          +1.9       -              -         -
+T14    xbr_tile      routed repair, sign-off     +49.1     0          +4.2       0              0         3,256
 ====== ============= =========================== ========= ========== ========== ============== ========= ==========

@@ -82,3 +82,6 @@ after the tree (the 0.26 and -0.04 ps above) and moved every minimum input budge
 ps; its tile passed the floorplan check. A shift taken at that stage cannot cover the 3.3 ps that the routed
 wires add later, so it was not kept either: the pin has to be chosen, or its offset measured, on the routed
 tile.
+
+Run T14 has the tile's flow choose the register again on the routed, extracted wires and repair hold there;
+its record gives the figures after that change.

@@ -47,3 +47,16 @@ stopped in the same place::
             error run: the workload's window, 1910.01 to 1911.26 ns, holds no whole cycle
 
 The two pending rows therefore stay, and ``make check-shift-ir`` still stands in for them.
+
+Tried again on the release 1.5 layout
+-------------------------------------
+
+On 2026-12-25 the two checks ran once more with sign-off command 1.6d on release 1.5's tile (commit
+``160f346``, run R6), with the same options and ``-j 4``, and stopped in the same place::
+
+    OPEN  power        0 of 1 items passed, 533 s
+            error run: the workload's window, 1910.01 to 1911.26 ns, holds no whole cycle
+    OPEN  ir           0 of 1 items passed, 533 s
+            error run: the workload's window, 1910.01 to 1911.26 ns, holds no whole cycle
+
+The two pending rows stay.
