@@ -272,13 +272,15 @@ its findings here.
        more than 5 ps. The repairs after the clock tree and on the global
        route now also pad only ends that miss (P18, release 1.5: 3,138
        hold cells). Open: the repair still times output budgets by
-       reference pins, 45 ps stricter than sign-off at FF; the tile's
-       flow counts its budgets from a reference pin chosen after the
-       tree on estimated wires, which the routed wires move 3.3 ps later
-       at FF than sign-off's, so its inputs' hold reads 4.2 ps kinder in
-       the flow (T13).
+       reference pins, 45 ps stricter than sign-off at FF. The tile's
+       flow counted its budgets from a reference pin chosen after the
+       tree on estimated wires, which the routed wires moved 3.3 ps
+       later at FF than sign-off's (T13); since release 1.6 it chooses
+       the pin again on the routed, extracted tile and repairs hold
+       there, and the two part by 1.0 ps on the tile's worst input end
+       instead of 4.2 ps, its hold at FF +4.2 ps (T14, R7).
      - Flow timing on the P8 layout, runs P9, P10, P13, P15, P16, P18,
-       R4, R6 and T13.
+       R4, R6, T13, T14 and R7.
    * - C7
      - The top's global route after the clock tree keeps overflow at the
        spine's mouth (34 tracks in P8, 46 in P9).
