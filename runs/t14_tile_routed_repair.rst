@@ -22,8 +22,9 @@ The tile's flow gains a stage after the detailed route (``$(TILE_RESULTS)/5_4_ec
    only ends that miss the margin get cells), the changed nets are routed again in detail, the rows are
    filled again, and the stage writes ``5_route.odb`` and ``5_route.sdc``, which the stock finish reads.
 
-The stage takes about 20 s. The SDC that the flow writes from then on names the register chosen there, so
-the flow's final timing and the hand-off's read the same budgets.
+The stage takes about 20 s. The SDC that the flow writes from then on names the register chosen there, and
+the flow's final timing reads its budgets from it. (Sign-off and the hand-off views read the tile's own
+constraints and choose the register in each corner's session, as before.)
 
 Global route first
 ------------------
@@ -37,8 +38,8 @@ half of the move, and the choice was moved to the routed wires.
 Runs
 ----
 
-A clone of commit ``a6d66df`` with this change applied (the flow of commit ``c3c64f6``, two rounds given on the
-make command line for the trial) and with R6's synthesis and tile ran the new stage from R6's routed tile
+A clone of commit ``a6d66df`` with this change applied (the flow of commit ``c3c64f6``; the trial's two rounds
+were set by ``TILE_ECO_ROUNDS``) and with R6's synthesis and tile ran the new stage from R6's routed tile
 (``make -f flow/flow.mk TILE_FROM=5_4_eco TILE_GOAL=final flow-tile-restart``), then the tile's abstract, and
 sign-off's ``timing`` groups of ``xbr_tile-func`` (``--only timing``, ``-j 6``), then
 ``make tile-hold-reference``. One round and, as a trial, two rounds were run; the second round extracts the
@@ -91,15 +92,17 @@ One round is adopted (``TILE_ECO_ROUNDS`` of ``flow/flow.mk``). The gap between 
 tile's worst input end falls from 4.2 to 1.0 ps, of which 0.5 ps is the choice of the register and 0.5 ps
 extraction, and sign-off's worst hold of the tile from +1.9 to +4.2 ps. The second round met the margin in
 sign-off too, but its hold buffer put 11 ps more on ``crd_return[2]`` than the margin asks, and every tile's
-``crd_return[2]`` setup at the top pays those ps on the path that holds the top's worst edge-triggered setup
-(+2.2 ps on ``crd_return[26]`` into ``u_tile6`` in R6), so it was not kept.
+``crd_return[2]`` setup at the top would pay those ps on the path that holds the top's worst edge-triggered
+setup (+2.2 ps on ``crd_return[26]`` into ``u_tile6`` in R6), so it was not kept. That cost is reasoned from
+the tile's timing, not measured: the top was not built on the two-round tile.
 
 The top on the new tile
 -----------------------
 
 The same clone then built the top on the one-round tile (``make flow-top flow-top-routed-image``, 10 min 32 s)
 and signed it off with ``--record`` in both power cases (``-j 7`` each, side by side); the tile's three
-sign-off runs followed with ``--record``, then ``make check-shift-ir``, and the top's ``power``, ``ir`` and
+sign-off runs followed with ``--record`` (the functional one started twice, since its first start refused a
+folder in which a stopped run had left files), then ``make check-shift-ir``, and the top's ``power``, ``ir`` and
 ``levels`` checks ran again with ``--record`` on the tile's reports (the first top runs had been started
 before them and failed those three checks for want of the tile's report).
 
