@@ -151,6 +151,35 @@ which set the figure at SS and TT on R4 to R6 (run V1), no longer do, and the re
 more at SS than on R6's layout (842.0 against 829.5 ps). Which paths set the register figure was not traced.
 The tile's views equal its layout's register paths, as before.
 
+Flow timing against sign-off
+----------------------------
+
+After the release run, ``make -f flow/top.mk flow-top-mode-timing`` (57 s) and ``flow-top-compare`` (3 s) ran in
+the same clone on R7's top and its functional sign-off run. The two timers name the same worst end in 11 of the
+12 cases of mode, corner and check, and in the twelfth (``func`` hold at FF) the flow's worst reads +5.2 ps in
+both and sign-off's +5.1 ps in sign-off against +5.5 ps in the flow:
+
+====== ====== ======= =========== =========== ===================================================
+Mode   Corner Check   Flow        Sign-off    Ends within 100 ps of either worst: over 5 ps apart
+====== ====== ======= =========== =========== ===================================================
+func   SS     setup   +0.0 ps     +0.0 ps     41 of 258, largest 8.7 ps (lockup latch)
+func   SS     hold    +13.4 ps    +13.4 ps    0 of 4,054
+func   TT     setup   +34.9 ps    +38.8 ps    3 of 46, largest 5.2 ps (lockup latch)
+func   TT     hold    +9.0 ps     +9.0 ps     0 of 5,389
+func   FF     setup   +104.2 ps   +106.8 ps   0 of 60
+func   FF     hold    +5.2 ps     +5.1 ps     0 of 6,832
+shift  SS     setup   +300.9 ps   +301.2 ps   0 of 2
+shift  SS     hold    +13.4 ps    +13.4 ps    1 of 4,143, ``reg_ack`` 78.5 ps
+shift  TT     setup   +585.1 ps   +584.6 ps   0 of 21
+shift  TT     hold    +9.0 ps     +9.0 ps     1 of 5,372, ``reg_ack`` 50.3 ps
+shift  FF     setup   +734.1 ps   +734.0 ps   0 of 381
+shift  FF     hold    +5.2 ps     +5.2 ps     1 of 6,111, ``reg_ack`` 35.8 ps
+====== ====== ======= =========== =========== ===================================================
+
+``reg_ack`` in ``shift`` is the input-to-output path of a generated phase that P15 explained. The estimate of
+``flow/scripts/top_hold_cells.py`` on R7's layout: of the 3,087 hold cells, 176 could come out at a 5 ps
+margin and 88 at 10 ps (391 at 5 ps on R4's layout, run P16); none lies on no path timed for hold.
+
 CI
 --
 
@@ -160,4 +189,5 @@ CI (``.ci/run`` with an empty ``HOME``, its steps in four lanes side by side) in
 Commit       Beside                                          Time         Result
 ============ =============================================== ============ ==================================
 ``944cf24``  R7's tile and top layout steps                  498 s        11 passed, 0 failed
+``9055f5f``  R7's flow timing report                         472 s        11 passed, 0 failed
 ============ =============================================== ============ ==================================
