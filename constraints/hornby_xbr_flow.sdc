@@ -85,10 +85,11 @@ set_input_delay {*}$core -max 340 -add_delay [get_ports scan_in*]
 set_input_delay {*}$core -min 0 -add_delay [get_ports scan_in*]
 
 # Reset pins
-# rst_n and reg_rst_n are asynchronous and reach only their two-flop synchronizers. One core period
-# bounds the wire into the first stage, and hold is not checked on an asynchronous edge.
+# rst_n and reg_rst_n are asynchronous and reach their two-flop synchronizers. rst_n also stops the
+# register block's error transfers at once, through the logic ahead of its acknowledge and clear request.
+# One core period bounds each path, and hold is not checked on an asynchronous edge.
 set_max_delay 853.333 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
-set_false_path -hold -from [get_ports {rst_n reg_rst_n}] -comment "asynchronous reset pins, synchronized on arrival"
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}] -comment "asynchronous reset pins"
 
 # Register and core clocks
 # reg_clk comes from its own source and has no phase relation to clk. Paths stay timed (-allow_paths)

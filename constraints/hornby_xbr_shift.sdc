@@ -17,9 +17,10 @@ create_generated_clock -name scan_ph3 -source [get_ports scan_clk] -edges {7 11 
 set_case_analysis 1 [get_ports scan_mode]
 
 # Hold the resets released
-# The tester holds rst_n and reg_rst_n high for the whole shift. Both reach only the D pins of their
-# synchronizers' first stages, which take their scan inputs while scan_en is high, so neither pin
-# moves a register in this mode and neither is timed.
+# The tester holds rst_n and reg_rst_n high for the whole shift. Both reach the D pins of their
+# synchronizers' first stages, and rst_n also the register block's error acknowledge logic. Each of
+# these registers takes its scan input while scan_en is high, so neither pin moves a register in this
+# mode and neither is timed.
 set_case_analysis 1 [get_ports {rst_n reg_rst_n}]
 
 # Apply uncertainty and variation

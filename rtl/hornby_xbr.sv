@@ -139,6 +139,7 @@ module hornby_xbr
     .register_clk       (register_clk),
     .register_rst_n     (register_rst_n),
     .core_clk           (core_clk),
+    .core_rst_n         (rst_n),
     .core_ready         (req_ready),
     .reg_req            (reg_req),
     .reg_write          (reg_write),

@@ -6,6 +6,7 @@ module xbr_regs
   input  logic                   register_clk,
   input  logic                   register_rst_n,
   input  logic                   core_clk,
+  input  logic                   core_rst_n,
   input  logic                   core_ready,
   input  logic                   reg_req,
   input  logic                   reg_write,
@@ -36,11 +37,15 @@ module xbr_regs
   logic                   start;
   logic                   error_word;
   logic                   plain_access;
+  logic                   read_load;
+  logic                   clear_load;
   logic                   error_read;
   logic                   error_write;
+  logic                   clear_release;
   logic                   clear_done;
   logic                   ack_q;
   logic                   core_ready_sync;
+  logic                   core_up;
   logic                   clear_acknowledge_sync;
   logic [NUM_PORTS-1:0]   port_error_sync;
   logic [NUM_OUTPUTS-1:0] output_error_sync;
@@ -54,6 +59,11 @@ module xbr_regs
     .d   (core_ready),
     .q   (core_ready_sync)
   );
+
+  // Stop error transfers as soon as the core reset arrives
+  // req_ready falls four to five clk cycles after rst_n and its synchronizer adds two to three reg_clk
+  // cycles, so the pin itself stops them. The release still follows req_ready.
+  assign core_up = core_rst_n & core_ready_sync;
 
   xbr_sync u_clear_acknowledge_sync (
     .clk (register_clk),
@@ -92,9 +102,19 @@ module xbr_regs
   assign start        = reg_req & ~ack_q & ~clear_request;
   assign error_word   = (word == WORD_PORT_ERROR) | (word == WORD_OUTPUT_ERROR);
   assign plain_access = start & ~error_word;
-  assign error_read   = start & error_word & ~reg_write & core_ready_sync;
-  assign error_write  = start & error_word & reg_write & core_ready_sync & ~clear_acknowledge_sync;
-  assign clear_done   = clear_request & clear_acknowledge_sync & core_ready_sync;
+
+  // Qualify error transfers with the core's state
+  // core_up falls asynchronously to reg_clk. In any cycle it reaches one register only, ack_q for a read
+  // or a finishing clear and clear_request for a starting one, and either value that register settles to
+  // is a legal outcome. The read data, the clear masks and the release of a finished clear follow
+  // core_ready_sync alone, so a clear that the core applied just before its reset is released without an
+  // acknowledge and starts again after the reset.
+  assign read_load     = start & ~reg_write & (~error_word | core_ready_sync);
+  assign clear_load    = start & error_word & reg_write & core_ready_sync & ~clear_acknowledge_sync;
+  assign error_read    = start & error_word & ~reg_write & core_up;
+  assign error_write   = clear_load & core_up;
+  assign clear_release = clear_request & clear_acknowledge_sync & core_ready_sync;
+  assign clear_done    = clear_release & core_up;
 
   // Select the read data
   always_comb begin
@@ -115,7 +135,7 @@ module xbr_regs
       reg_rdata <= '0;
     end else begin
       ack_q <= plain_access | error_read | clear_done;
-      if ((plain_access | error_read) & ~reg_write) begin
+      if (read_load) begin
         reg_rdata <= read_value;
       end
     end
@@ -149,14 +169,14 @@ module xbr_regs
       clear_request <= 1'b0;
     end else if (error_write) begin
       clear_request <= 1'b1;
-    end else if (clear_done) begin
+    end else if (clear_release) begin
       clear_request <= 1'b0;
     end
   end
 
   // Hold the clear mask while the request is up
   always_ff @(posedge register_clk) begin
-    if (error_write) begin
+    if (clear_load) begin
       port_error_clear   <= (word == WORD_PORT_ERROR) ? reg_wdata : '0;
       output_error_clear <= (word == WORD_OUTPUT_ERROR) ? reg_wdata : '0;
     end

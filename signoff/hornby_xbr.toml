@@ -78,6 +78,14 @@ modes = ["func"]
 output_ns = [0.0, 0.34]
 
 # Pin resets
+# rst_n also stops the register block's error transfers at once, ahead of its synchronizer.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_regs.ack_q*", "u_regs.clear_request*"]
+modes = ["func"]
+reason = "the core reset on the pin qualifies the error acknowledge and the start of a clear, so that no error transfer completes while the core is in reset; in any reg_clk cycle it can change only one of the two registers, either value is a legal outcome (the transfer completes now or after the reset), and the read data, clear masks and clear release do not depend on it; the release follows req_ready through its synchronizer"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
