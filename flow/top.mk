@@ -33,7 +33,7 @@ TOP_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
 TOP_STAGES := 2_floorplan 3_place
 
 .PHONY: flow-top-netlist flow-top-views flow-top-floorplan flow-top-place flow-top-repair flow-top-defs \
-  flow-top-spine flow-top-timing flow-top-image flow-top-check flow-top-clean flow-top-cts flow-top-grt \
+  flow-top-spine flow-top-timing flow-top-image flow-top-check flow-top-check-bad flow-top-clean flow-top-cts flow-top-grt \
   flow-top-route flow-top-eco flow-top-final flow-top-mode-timing flow-top-routed-image flow-top-extract \
   flow-top-ir flow-top-compare
 
@@ -211,9 +211,29 @@ flow-top-ir: $(TOP_RESULTS)/$(TOP_IR_STAGE).def
 	grep -h "Top IR" $(TOP_IR_OUT)/VDD.log $(TOP_IR_OUT)/VSS.log; exit $$status
 
 # Hold the placed top to the floorplan targets
-flow-top-check: $(TOP_RESULTS)/3_6_top_repair.def
+flow-top-check: $(TOP_RESULTS)/6_final.def
 	$(TOP_PYTHON) $(TOP_FLOW_ROOT)/scripts/check_top_floorplan.py --def $< \
 	  --lef $(TOP_VIEWS)/xbr_tile.lef --config $(TOP_CONFIG) --chains $(TOP_RESULTS)/hornby_xbr_chains.txt
+
+# The check must fail on a floorplan with every fault it looks for
+TOP_BAD_CASE := $(TOP_FLOW_ROOT)/tests/cases/top_floorplan_bad
+TOP_BAD      := $(TOP_WORK)/check_bad
+
+flow-top-check-bad:
+	@echo "flow-top: checking a broken floorplan, which must fail"
+	mkdir -p $(TOP_BAD)
+	$(TOP_PYTHON) $(TOP_FLOW_ROOT)/scripts/check_top_floorplan.py --def $(TOP_BAD_CASE)/hornby_xbr.def \
+	  --lef $(TOP_BAD_CASE)/xbr_tile.lef --config $(TOP_BAD_CASE)/config.mk \
+	  --chains $(TOP_BAD_CASE)/hornby_xbr_chains.txt > $(TOP_BAD)/check.log 2>&1; echo $$? > $(TOP_BAD)/check.status
+	@grep "FAIL" $(TOP_BAD)/check.log
+	@test "$$(cat $(TOP_BAD)/check.status)" = 1 || { echo "flow-top: the check passed a broken floorplan"; exit 1; }
+	@for fault in "channel between tiles 1 and 2" "the spine is" "tile 5 is N" "clk is on the west edge" \
+	  "egr_valid\[20\] is on the south edge" "egr_valid\[20\] at y" "is on M8, above M7" "MAX_ROUTING_LAYER M8" \
+	  "routed on \[.M9.\]" "supply grid" "visits tiles" "runs tile 1 on scan_ph2" "lockups between levels" \
+	  "non-scan flop" "chains differ"; do \
+	  grep -q "FAIL.*$$fault" $(TOP_BAD)/check.log || { echo "flow-top: the check missed '$$fault'"; exit 1; }; \
+	done
+	@echo "flow-top: the check failed the broken floorplan as it should"
 
 flow-top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects

@@ -60,6 +60,10 @@ step synthesis make synth-tile synth-top
 step tile_layout make flow-tile-final flow-tile-abstract flow-tile-image
 step top_layout make flow-top flow-top-routed-image
 
+# Hold the final top to its floorplan and scan targets, and see the check fail a broken floorplan
+step top_floorplan make flow-top-check
+step top_floorplan_bad make flow-top-check-bad
+
 # Sign off the tile, then the top on it, each in both power cases
 # The sign-off command takes power over whole cycles of the busiest clock only. The tile's shift case, the
 # busiest 1.25 ns window of its 5 ns shift cycle, therefore stays open there, and check-shift-ir bounds its
@@ -75,9 +79,11 @@ together \
   "signoff_top signoff run signoff/hornby_xbr.toml -j 7 --out build/signoff/hornby_xbr-func" \
   "signoff_top_shift signoff run signoff/hornby_xbr.toml -j 7 -D variant=shift $shift_run -D window=shift_window -D tile_power=build/checks/xbr_tile_window_power.toml --out build/signoff/hornby_xbr-shift"
 
-# Targets that the sign-off command does not measure, side by side, since each writes its own files
+# Targets that the sign-off command does not measure, and the four-state run after reset, side by side,
+# since each writes its own files
 together \
   "scan_shift make scan-sim" \
+  "xcheck make sim-xcheck" \
   "skew make check-skew" \
   "flat_timing make check-flat-timing" \
   "utilization make check-utilization" \

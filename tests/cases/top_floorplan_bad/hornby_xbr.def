@@ -9,10 +9,10 @@ COMPONENTS 8 ;
     - u_tile1 xbr_tile + FIXED ( 4320 200880 ) N ;
     - u_tile2 xbr_tile + FIXED ( 4320 365160 ) N ;
     - u_tile3 xbr_tile + FIXED ( 4320 521760 ) N ;
-    - u_tile4 xbr_tile + FIXED ( 125280 44208 ) FN ;
-    - u_tile5 xbr_tile + FIXED ( 125280 200880 ) N ;
-    - u_tile6 xbr_tile + FIXED ( 125280 357552 ) FN ;
-    - u_tile7 xbr_tile + FIXED ( 125280 514032 ) FN ;
+    - u_tile4 xbr_tile + FIXED ( 141000 44208 ) FN ;
+    - u_tile5 xbr_tile + FIXED ( 141000 200880 ) N ;
+    - u_tile6 xbr_tile + FIXED ( 141000 357552 ) FN ;
+    - u_tile7 xbr_tile + FIXED ( 141000 514032 ) FN ;
 END COMPONENTS
 PINS 6 ;
     - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER ;
