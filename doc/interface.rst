@@ -181,6 +181,8 @@ A beat presented in cycle c leaves in cycle c+6 when its output's FIFO holds
 no earlier beat and the output holds a credit. Otherwise it leaves in the
 first later cycle in which both hold, and the beats of an output always leave
 in the order of their slots. Cells leave in the order of their decisions.
+A beat leaves in cycle e only if C is at least 1 in cycle e-1, so a credit
+pulse in cycle x releases a waiting beat in cycle x+3 at the earliest.
 
 Every cell that is granted leaves as exactly eight beats. A slot whose beat
 was missing (``beat_valid`` low in the window) leaves as a beat of zeros, with
@@ -193,7 +195,8 @@ A beat's departure takes one credit. The output queue returns it with a
 one-cycle pulse on ``crd_return[o]``. The credit latency L counts from the
 cycle in which the beat is on ``egr_valid`` to the cycle of its pulse, and it
 may be up to 17 cycles for full rate at every ``FIFO_DEPTH``. A longer latency
-is allowed and only lowers the output's rate.
+is allowed and only lowers the output's rate. L may be as short as 0, a pulse
+in the cycle in which the beat is on ``egr_valid``.
 
 A pulse presented in cycle x is counted from cycle x+2. It is dropped if it
 would lift the output's credit count C above ``CREDIT_POOL``, taking into
@@ -277,18 +280,21 @@ Core event and clear of one error bit in   The set wins and the bit stays set.
 one core cycle
 Core event and clear of one error bit in   The clear is applied in one core cycle between the
 different cycles of one clear transfer     cycle after ``reg_req`` rises and ``reg_ack``.
-                                           Events before it are cleared and events from it on
-                                           are kept. For an event in that window the order is
-                                           free.
-Read of an error register and a core event A read returns the core's bits of one to three
-                                           ``reg_clk`` cycles before it. Bits set in that
-                                           time may or may not show, and bits set in one core
-                                           cycle may show in different reads.
+                                           For a clear held through a core reset that cycle
+                                           lies between r and ``reg_ack``. Events before it
+                                           are cleared and events from it on are kept. For an
+                                           event in that window the order is free.
+Read of an error register and a core event A read that starts in ``reg_clk`` cycle n returns
+                                           the core's bits as they stood at the ``reg_clk``
+                                           edge that begins cycle n-1. Bits that change near
+                                           that edge may or may not show, and bits set in one
+                                           core cycle may show in different reads.
 Read after a clear                         A read that starts after the clear's ``reg_ack``
                                            shows the cleared bits, unless the core has set
                                            them again.
-A clear while a previous clear finishes    It waits until the previous one has fully
-                                           finished, then proceeds.
+A clear while a previous clear finishes    It waits for the previous clear's handshake to
+                                           finish, within the time that the Transfers table
+                                           gives, then proceeds.
 Two register transfers                     Cannot meet, because the register port carries
                                            one transfer at a time.
 ========================================== ===================================================
@@ -319,15 +325,21 @@ write
                                                       reset
 ``PORT_ERROR`` or ``OUTPUT_ERROR`` write (clear)      once the core has applied it, cycle
                                                       n+4 or n+5 with both clocks at their
-                                                      periods, up to n+8 if a previous
-                                                      clear is still finishing
+                                                      periods, also right after another
+                                                      clear
 ===================================================== ===================================
 
 A transfer to an error register that starts while the core is in reset waits
-until the core is out of reset, and then completes like one that starts then.
-Because the register block sees ``req_ready`` through a two-flop synchronizer,
-it stops acknowledging these transfers within three ``reg_clk`` cycles after
-``req_ready`` falls and starts again within three after it rises.
+until the core is out of reset, and is then acknowledged like one that starts
+in the first ``reg_clk`` cycle in which the register block sees ``req_ready``
+high, within three cycles after ``req_ready`` rises. The register block
+takes the core reset from ``rst_n`` itself. A ``reg_clk`` edge that comes
+after ``rst_n`` has fallen acknowledges no error transfer, and the edge that
+meets the fall may or may not, so no error register is acknowledged in a
+cycle that begins after ``req_ready`` falls. The block sees ``req_ready``
+rise through a two-flop synchronizer. A clear whose core acknowledge arrives
+as the core enters reset is not acknowledged then. The core applies it again
+after the reset, and it is acknowledged as above.
 
 Register map
 ------------
@@ -381,7 +393,11 @@ Register reset alone
 --------------------
 
 ``reg_rst_n`` returns every register to its reset value: ``OUT_ENABLE`` to all
-ones, ``SCRATCH`` to 0, and the core's error bits to 0. The error bits are
+ones, ``SCRATCH`` to 0, and the core's error bits to 0. ``reg_rst_n`` reaches
+the register block two to three ``reg_clk`` cycles after it falls, at the
+third edge. A transfer acknowledged before that edge completes, and the reset
+then returns its register to the reset value. From that edge until the block
+is out of reset, ``reg_ack`` is low and ``reg_rdata`` is 0. The error bits are
 cleared within four ``clk`` cycles after ``reg_rst_n`` falls and are held
 clear until two to three ``clk`` cycles after it rises, so events in that time
 are lost. The core's enables become all ones within five ``clk`` cycles after the
@@ -418,10 +434,12 @@ Port               During ``rst_n`` and after it             During ``reg_rst_n`
                    beat no earlier than r+14
 ``egr_last``       low within six cycles of the fall         unchanged
 ``egr_data``       undefined until the first beat            unchanged
-``reg_ack``        error registers not acknowledged, others  low until the register block is out of
-                   as usual                                  reset, two to three ``reg_clk`` cycles
+``reg_ack``        error registers not acknowledged in a     low from the third ``reg_clk`` edge after
+                   cycle that begins after ``req_ready``     the fall until the register block is out
+                   falls, others as usual                    of reset, two to three ``reg_clk`` cycles
                                                              after the rise
-``reg_rdata``      unchanged                                 0 during the reset
+``reg_rdata``      unchanged                                 0 from the third ``reg_clk`` edge after
+                                                             the fall until out of reset
 ``scan_out``       0 in ``func``                             0 in ``func``
 inputs             ignored until cycle r, taken from r       register port ignored until out of reset
 ================== ========================================= =========================================

@@ -38,7 +38,7 @@ Name             Value   Meaning
 ``DEST_W``       5       destination field
 ``CLASS_W``      2       class field (class 3 is the highest)
 ``CELL_BEATS``   8       beats per cell
-``FIFO_DEPTH``   8       beats per output FIFO, 4 to 16 (see Sizing)
+``FIFO_DEPTH``   16      beats per output FIFO, 4 to 16 (see Sizing)
 ``CREDIT_POOL``  32      credits each output holds at reset
 ================ ======= ============================================
 
@@ -334,9 +334,9 @@ The 4 um on each side leaves room between a tile's outer edge and the die edge
 for the egress pin buffers. The farthest tile input lies about
 25 + 3 x 162 + 140 = 651 um from the ingress registers.
 
-With the routed tile of 56.59 x 138.24 um, the 74.9 um spine and a 48.6 um
-south strip, the placed die is 196.72 x 618.84 um, and the tiles of a column
-stand 4.2 to 4.4 um apart.
+With the routed tile of 54.00 x 131.76 um and the 74.9 um spine, the die is
+191.54 x 592.92 um, and the tiles of a column stand 4.37 um apart. The
+integration notes give each tile's place.
 
 Top pins
 --------
@@ -581,9 +581,11 @@ every core register, top and tiles, through the same number of stages. For a
 tile these are one top distribution flop per tile and one tile-local reset
 flop, so the whole core leaves reset in one cycle r and ``req_ready`` is high
 from that cycle. ``reg_rst_n`` is synchronized by two flops on ``reg_clk``.
-The register block learns of a core reset from ``req_ready`` through a
-synchronizer on ``reg_clk``, and the core's error bits see the register reset
-through a synchronizer of ``reg_rst_n`` on ``clk``.
+The register block takes a core reset from ``rst_n`` itself, so it stops
+acknowledging error transfers before the core's registers take the reset, and
+it starts them again once it sees ``req_ready`` through a synchronizer on
+``reg_clk``. The core's error bits see the register reset through a
+synchronizer of ``reg_rst_n`` on ``clk``.
 
 Because every stage behind a synchronizer is a plain register, a reset pulse
 reaches the registers with its length unchanged, give or take the one cycle
@@ -636,21 +638,21 @@ case needs, since its limit applies at the window's own power without the
 factor of 1.25. Power is taken at the slow corner. The functional power comes
 from the sustained permutation run with random payload, and the shift power
 from the busiest 1.25 ns window between phase edges of a random-pattern shift
-simulation. Both figures are pending their runs.
+simulation. The README gives both powers of the released layout.
 
 Bumps
 -----
 
-VDD and VSS bumps alternate on a 45 um array. On the 196.7 x 618.8 um die the
-array has 5 columns and 14 rows, 35 bumps for each supply. The columns are
-centred on the die. The rows are set half a pitch off its centre, which leaves
-17 um at the north and south edges instead of 39 um and gains a row. Each bump
-lands on a 16 um square pad, which leaves 29 um between pads.
+VDD and VSS bumps alternate on a 45 um array. On the 191.54 x 592.92 um die the
+array has 4 columns and 13 rows, 26 bumps for each supply. The columns are set
+half a pitch off the die's centre and the rows are centred on it. Each bump
+lands on a 16 um square pad, which leaves 29 um between pads. The integration
+notes, section Power, give the bumps' places.
 
 Sign-off feeds a supply at every crossing of its own M8 and M9 straps under its
-pads, 315 points for VDD and 352 for VSS. The grid script writes these points
-after it builds the grid, and the sign-off configuration holds the same list.
-A single point a bump reads far too much drop, because M9 has 0.4 ohm a square
+pads. The grid script writes these points into ``power_sources.toml`` beside
+the layout after it builds the grid, and the sign-off configuration reads them
+from there. A single point a bump reads far too much drop, because M9 has 0.4 ohm a square
 in sign-off. With one point a bump, each VSS point sat 2 um beside its own M8
 strap, the solver joined it to M9 on one side only, and its current ran about
 12 um along M9 to the next strap. That put about 20 mV on every VSS node.
@@ -668,7 +670,7 @@ M9    vertical   1.6    1.0     5.2              die
 M8    horizontal 1.6    1.0     5.2              die
 M7    vertical   0.544  0.48    10.8             die, tiles included
 M6    horizontal 0.288  0.096   5.4              top's own area
-M5    vertical   0.12   0.072   5.4              top's own area, spine
+M5    vertical   0.12   0.072   5.4              top's own area, 2.7 over spine
 M2    rails      0.018          0.54             rows
 M1    rails      0.018          0.54             rows
 ===== ========== ====== ======= ================ ============================
@@ -704,10 +706,8 @@ south strip up from the rails. M5 and M6 run every 5.4 um in the top's own
 area, and the spine's M5 pairs are set so that the outermost lie 2.3 um from
 the tile edges. The rails carry each cell's current to the nearest via stack,
 at most 2.7 um away. The foot of the clock tree, a row of large clock buffers
-across the spine's mouth, is the most loaded place of the top's own grid. M5
-every 2.7 um over the spine lowers its drop further (run P6, variant g6) but
-was not part of the layout that was signed off, because that layout's
-placement moved ``scan_in`` paths out of their budget.
+across the spine's mouth, is the most loaded place of the top's own grid, so
+M5 runs every 2.7 um over the spine (design review, row C4).
 
 Drop budget
 -----------
@@ -743,17 +743,10 @@ top, whose clock tree and repair add about 13 mW and whose cells have moved.
 Measured drop
 -------------
 
-=============================================== ========= ========= =========
-Run                                             Power     VDD       VSS
-=============================================== ========= ========= =========
-sign-off on the routed top (P8)                 153.4 mW  9.8 mV    11.2 mV
-sign-off with M5 every 2.7 um over the spine    153.8 mW  7.3 mV    6.0 mV
-(P6, variant g6, not signed off)
-=============================================== ========= ========= =========
-
-Sign-off reads 1.56% on VDD and 1.78% on VSS against the 1.8% limit on the
-signed-off layout. The worst nodes lie at the foot of the clock tree, in the
-row of clock buffers across the spine's mouth. The shift case is bounded by
+The drops that sign-off measures on the released layout, in both power cases
+and at both levels, are given in the integration notes, section Power. The
+worst nodes of the top lie at the foot of the clock tree, in the row of clock
+buffers across the spine's mouth. The tile's shift window is bounded by
 ``make check-shift-ir`` from a run over the whole shift cycle, since the
 sign-off command cannot take a window shorter than a cycle.
 
