@@ -70,6 +70,7 @@
       "+test=enable +seed=5",
       "+test=ready +seed=6",
       "+test=resets +seed=7",
+      "+test=error_reset +seed=10",
       "+test=scan +seed=8",
       "+test=shift +seed=9"
     ]

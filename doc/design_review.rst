@@ -188,9 +188,13 @@ its findings here.
        can miss it and acknowledge a ``PORT_ERROR`` access while the core is
        in reset.
      - minor
-     - ``rst_n`` must also stay low for at least 8 ``reg_clk`` cycles.
+     - The register block takes the core reset from ``rst_n`` itself, at
+       once, and holds error transfers off until it sees ``req_ready`` again
+       through its synchronizer. ``rst_n`` must also stay low for at least 8
+       ``reg_clk`` cycles.
      - Reset run at the minimum lengths, with an error-register access in
-       each cycle of the reset.
+       each cycle of the reset, and the error-read run across a core reset
+       at its minimum length (``+test=error_reset``).
    * - S8
      - A tile synthesized at 2,200 um2 instead of 3,600 um2 is about
        48 x 120 um, and its spine edge south of the keep-out is 108 um, shorter

@@ -27,7 +27,7 @@ define sim_runs
 	    printf 'sim: %-40s pass  %6.1f s\n' "$$name" "$$seconds"; \
 	  else \
 	    printf 'sim: %-40s FAIL  %6.1f s  (%s)\n' "$$name" "$$seconds" "$(1)/$$name.log"; \
-	    grep -m 5 -E 'ERROR|MODEL|BENCH FAIL|Error|error' $(1)/$$name.log | sed 's/^/  /'; failed=1; \
+	    grep -m 5 -E '^ERROR|^MODEL|BENCH FAIL|%Error' $(1)/$$name.log | sed 's/^/  /'; failed=1; \
 	  fi; \
 	done < <(echo "$(2)" | tr "|" "\n"); \
 	printf 'sim: runs took %.1f s together\n' "$$total"; \

@@ -127,6 +127,8 @@ module xbr_tb;
   int      reset_kinds  = 2;
   int      release_rounds = 2;
   int      class0_ports = 2;
+  int      reset_phases = 5;
+  int      plain_count  = 5;
 
   // Run settings
   string   test_name;
@@ -147,7 +149,6 @@ module xbr_tb;
   longint  rst_rise_cycle;
   longint  ready_rise_cycle;
   int      ready_delay;
-  realtime ready_high_time;
   event    core_sampled;
 
   // Ingress buffer model, one entry a port
@@ -210,6 +211,17 @@ module xbr_tb;
   int      reg_reset_low_cycles;
   event    reg_sampled;
   event    reg_driven;
+
+  // Core reset and register transfers as the monitor sees them
+  realtime core_edge_time;
+  realtime reg_edge_time;
+  bit      ready_before;
+  realtime ready_fall_time;
+  realtime ready_rise_time;
+  longint  ready_fall_cycle;
+  bit      transfer_open;
+  realtime transfer_start_time;
+  realtime transfer_ack_time;
 
   // Scan clock state
   bit      scan_clk_on;
@@ -418,10 +430,17 @@ module xbr_tb;
     end
     if (req_ready) begin
       ready_high_cycles++;
-      ready_high_time  = $realtime;
     end else begin
       ready_high_cycles = 0;
     end
+    if (ready_before === 1'b1 && req_ready === 1'b0) begin
+      ready_fall_time  = core_edge_time;
+      ready_fall_cycle = cycle;
+    end
+    if (ready_before === 1'b0 && req_ready === 1'b1) begin
+      ready_rise_time = core_edge_time;
+    end
+    ready_before = req_ready;
     // Judge outputs only once the core reset has acted, since a netlist starts from a random state
     if (!judging && reset_low_cycles >= 8 && !req_ready) begin
       judging = 1'b1;
@@ -627,6 +646,43 @@ module xbr_tb;
       end
     end
   endfunction
+
+  // Times of the last rising edge of each clock
+  always @(posedge clk) begin
+    core_edge_time = $realtime;
+  end
+
+  always @(posedge reg_clk) begin
+    reg_edge_time = $realtime;
+  end
+
+  // The core is in reset from the clk edge after which req_ready is sampled low to the one after which it is high
+  function automatic bit core_in_reset_at(realtime moment);
+    if (ready_fall_time < 0.0 || ready_fall_time > moment) begin
+      return 1'b0;
+    end
+    return ready_rise_time < ready_fall_time || ready_rise_time > moment;
+  endfunction
+
+  // No error register is acknowledged in a reg_clk cycle that begins while the core is in reset
+  always @(reg_sampled) begin
+    if (reg_judging && judging && reg_req === 1'b1) begin
+      if (!transfer_open) begin
+        transfer_open       = 1'b1;
+        transfer_start_time = reg_edge_time;
+      end
+      if (reg_ack === 1'b1) begin
+        transfer_open     = 1'b0;
+        transfer_ack_time = reg_edge_time;
+        if (model.is_error_register(reg_addr) && core_in_reset_at(reg_edge_time)) begin
+          fail($sformatf("reg_ack for %h in the reg_clk cycle from %0.3f ns, %0.3f ns after req_ready fell in cycle %0d",
+                         reg_addr, reg_edge_time, reg_edge_time - ready_fall_time, ready_fall_cycle));
+        end
+      end
+    end else begin
+      transfer_open = 1'b0;
+    end
+  end
 
   // Scan clock, only in the mode-change run
   initial begin
@@ -870,9 +926,6 @@ module xbr_tb;
   // Judge an acknowledged transfer against the model
   function automatic void check_transfer(bit write, logic [7:0] address, logic [31:0] data, logic [31:0] rdata);
     logic [31:0] expected;
-    if (model.is_error_register(address) && $realtime - ready_high_time > 40.0) begin
-      fail($sformatf("error register %h acknowledged while the core is in reset", address));
-    end
     if (write) begin
       model.write_done(address, data);
     end else if (model.is_error_register(address)) begin
@@ -1552,6 +1605,145 @@ module xbr_tb;
     end
   endtask
 
+  // Error register read from a chosen reg_clk cycle around a core reset of its own
+  // Offset 0 is the reg_clk cycle in which rst_n falls.
+  task automatic read_across_reset(logic [7:0] address, int offset, realtime shift, int bit_index,
+                                   output bit past_rise);
+    logic [31:0] rdata;
+    bit      done;
+    realtime base;
+    realtime reset_fall;
+    realtime latest;
+    int      start_index;
+    int      ack_index;
+
+    // Set one bit so that a read ahead of the reset returns other data than one after it
+    if (address == 8'h08) begin
+      port_stray[bit_index] = 1'b1;
+    end else begin
+      credit_shot[bit_index] = cycle + 2;
+    end
+    cycles(4);
+    #(40.0);
+
+    // Drop rst_n in the third reg_clk cycle from here and start the read offset cycles from that one
+    // The reset task waits up to 1.3 clk periods before it drops rst_n, so a shift of 8.8 to 17.6 ns from the
+    // second reg_driven places the fall between 0.05 and 9.8 ns into the third cycle.
+    @(reg_driven);
+    fork
+      begin
+        repeat (2) @(reg_driven);
+        #(shift);
+        core_reset(reset_length);
+      end
+      begin
+        repeat (offset + 2) @(reg_driven);
+        reg_transfer(1'b0, address, '0, rdata, done);
+      end
+      begin
+        wait (rst_n === 1'b0);
+        reset_fall = $realtime;
+        base       = reg_edge_time;
+      end
+    join
+    wait_ready();
+    credit_shot[bit_index] = -1;
+    past_rise = 1'b1;
+    if (!done) begin
+      fail($sformatf("read of %h from reg_clk cycle %0d of a core reset did not complete", address, offset));
+      return;
+    end
+
+    start_index = int'($floor((transfer_start_time - base) / REG_PERIOD + 0.5));
+    ack_index   = int'($floor((transfer_ack_time - base) / REG_PERIOD + 0.5));
+    past_rise   = transfer_start_time > ready_rise_time + 2.0 * REG_PERIOD;
+    $display("error_reset: rst_n %0.3f ns into cycle 0, req_ready low in %0d to %0d, %h read from %0d acked in %0d",
+             reset_fall - base, int'($floor((ready_fall_time - base) / REG_PERIOD)),
+             int'($floor((ready_rise_time - base) / REG_PERIOD)), address, start_index, ack_index);
+    if (start_index != offset) begin
+      fail($sformatf("read of %h started in reg_clk cycle %0d of the reset, planned %0d", address, start_index,
+                     offset));
+    end
+
+    // Acknowledge in cycle n+1 ahead of the reset, or within three reg_clk cycles after req_ready rises
+    latest = ready_rise_time + 3.0 * REG_PERIOD;
+    if (transfer_start_time + REG_PERIOD > latest) begin
+      latest = transfer_start_time + REG_PERIOD;
+    end
+    if (transfer_ack_time < ready_fall_time) begin
+      if (transfer_ack_time > transfer_start_time + REG_PERIOD + 0.01) begin
+        fail($sformatf("read of %h from cycle %0d acknowledged in cycle %0d, before the core reset", address,
+                       start_index, ack_index));
+      end
+    end else if (transfer_ack_time > latest + 0.01) begin
+      fail($sformatf("read of %h from cycle %0d acknowledged in cycle %0d, %0.3f ns after req_ready rose", address,
+                     start_index, ack_index, transfer_ack_time - ready_rise_time));
+    end
+  endtask
+
+  // Error register reads started in each reg_clk cycle of a core reset, at several phases against reg_clk
+  task automatic test_error_reset();
+    logic [31:0] rdata;
+    bit          done;
+    logic [7:0]  plain_address [5];
+    bit          plain_write   [5];
+    start_up();
+    set_all_ports(MODE_OFF, 0);
+
+    $display("error_reset: ID, OUT_ENABLE, SCRATCH and an unmapped address inside a core reset");
+    plain_address = '{8'h00, 8'h04, 8'h10, 8'h10, 8'h14};
+    plain_write   = '{1'b0, 1'b0, 1'b1, 1'b0, 1'b0};
+    for (int k = 0; k < plain_count; k++) begin
+      fork
+        core_reset(reset_length);
+        begin
+          wait (rst_n === 1'b0);
+          wait (ready_sampled === 1'b0);
+          reg_transfer(plain_write[k], plain_address[k], 32'h3C00_0000 + seed, rdata, done);
+          if (!done) begin
+            fail($sformatf("transfer to %h inside a core reset did not complete", plain_address[k]));
+          end else if (transfer_ack_time > transfer_start_time + REG_PERIOD + 0.01) begin
+            fail($sformatf("transfer to %h inside a core reset acknowledged %0.3f ns after it started",
+                           plain_address[k], transfer_ack_time - transfer_start_time));
+          end else if (!core_in_reset_at(transfer_ack_time)) begin
+            fail($sformatf("transfer to %h was meant to complete inside a core reset", plain_address[k]));
+          end
+        end
+      join
+      wait_ready();
+    end
+
+    for (int phase = 0; phase < reset_phases; phase++) begin
+      realtime shift;
+      shift = 8.8 + phase * 1.9;
+      $display("error_reset: rst_n %0.1f to %0.1f ns into its reg_clk cycle", shift - 8.7, shift - 6.7);
+      for (int offset = -2; ; offset++) begin
+        bit past_port;
+        bit past_output;
+        int bit_index;
+        bit_index = (offset + 2 + 7 * phase) % NUM_PORTS;
+        read_across_reset(8'h08, offset, shift + $urandom_range(1200, 0) / 1000.0, bit_index, past_port);
+        read_across_reset(8'h0C, offset, shift + $urandom_range(1200, 0) / 1000.0, bit_index, past_output);
+        if (past_port && past_output) begin
+          break;
+        end
+        if (offset >= 16) begin
+          fail("reads never started after req_ready rose");
+          break;
+        end
+      end
+    end
+
+    $display("error_reset: the error registers set and clear after the resets");
+    expect_errors(8'h08, 32'h0);
+    expect_errors(8'h0C, 32'h0);
+    port_stray[5] = 1'b1;
+    cycles(4);
+    expect_errors(8'h08, 32'h1 << 5);
+    reg_write_word(8'h08, 32'h1 << 5);
+    expect_errors(8'h08, 32'h0);
+  endtask
+
   // Scan shift and back to functional mode
   task automatic test_scan();
     realtime window_start;
@@ -1772,6 +1964,8 @@ module xbr_tb;
     reset_kinds = 2;
     release_rounds = 2;
     class0_ports = 2;
+    reset_phases = 5;
+    plain_count = 5;
     clk_on = 1'b0;
     reg_clk_on = 1'b0;
     scan_clk_on = 1'b0;
@@ -1786,10 +1980,18 @@ module xbr_tb;
     reg_reset_low_cycles = 0;
     ready_high_cycles = 0;
     ready_delay = -1;
-    ready_high_time = 0.0;
     rst_rise_cycle = 0;
     ready_rise_cycle = 0;
     ready_sampled = 1'b0;
+    core_edge_time = 0.0;
+    reg_edge_time = 0.0;
+    ready_before = 1'b1;
+    ready_fall_time = -1.0;
+    ready_rise_time = -1.0;
+    ready_fall_cycle = 0;
+    transfer_open = 1'b0;
+    transfer_start_time = 0.0;
+    transfer_ack_time = 0.0;
     gnt_sampled = '0;
     traffic_on = 1'b0;
     scoreboard_on = 1'b0;
@@ -1883,6 +2085,7 @@ module xbr_tb;
       "enable":     test_enable();
       "ready":      test_ready();
       "resets":     test_resets();
+      "error_reset": test_error_reset();
       "scan":       test_scan();
       "shift":      test_shift();
       default:      fail($sformatf("unknown test %s", test_name));
