@@ -8,19 +8,19 @@ hornby_xbr-func,bench_shift_window_end_ns,968.76
 hornby_xbr-func,bench_shift_window_start_ns,967.51
 hornby_xbr-func,bench_workload_end_ns,2221.94
 hornby_xbr-func,bench_workload_start_ns,177.141
-hornby_xbr-func,cell_area_um2,4700.72
+hornby_xbr-func,cell_area_um2,4683.96
 hornby_xbr-func,core_area_um2,111877
 hornby_xbr-func,die_area_um2,113567
-hornby_xbr-func,excepted_endpoints,543
+hornby_xbr-func,excepted_endpoints,547
 hornby_xbr-func,exceptions,11
-hornby_xbr-func,hold_slack_ns,0.005112
+hornby_xbr-func,hold_slack_ns,0.004682
 hornby_xbr-func,max_delays_ns,0.853333
 hornby_xbr-func,period_ns,0.853333
-hornby_xbr-func,power_mw,133.675
+hornby_xbr-func,power_mw,133.211
 hornby_xbr-func,setup_slack_ns,0
-hornby_xbr-func,synth_cells,5289
+hornby_xbr-func,synth_cells,5268
 hornby_xbr-func,timed_endpoints,34973
-hornby_xbr-func,wire_length_um,1.30856e+06
+hornby_xbr-func,wire_length_um,1.30908e+06
 hornby_xbr-shift,bench_beat_latency_max_cycles,6
 hornby_xbr-shift,bench_grant_latency_max_cycles,7
 hornby_xbr-shift,bench_permutation_throughput_pct,100
@@ -30,19 +30,19 @@ hornby_xbr-shift,bench_shift_window_end_ns,968.76
 hornby_xbr-shift,bench_shift_window_start_ns,967.51
 hornby_xbr-shift,bench_workload_end_ns,2221.94
 hornby_xbr-shift,bench_workload_start_ns,177.141
-hornby_xbr-shift,cell_area_um2,4700.72
+hornby_xbr-shift,cell_area_um2,4683.96
 hornby_xbr-shift,core_area_um2,111877
 hornby_xbr-shift,die_area_um2,113567
-hornby_xbr-shift,excepted_endpoints,543
+hornby_xbr-shift,excepted_endpoints,547
 hornby_xbr-shift,exceptions,11
-hornby_xbr-shift,hold_slack_ns,0.005112
+hornby_xbr-shift,hold_slack_ns,0.004682
 hornby_xbr-shift,max_delays_ns,0.853333
 hornby_xbr-shift,period_ns,0.853333
-hornby_xbr-shift,power_mw,114.098
+hornby_xbr-shift,power_mw,114.024
 hornby_xbr-shift,setup_slack_ns,0
-hornby_xbr-shift,synth_cells,5289
+hornby_xbr-shift,synth_cells,5268
 hornby_xbr-shift,timed_endpoints,34973
-hornby_xbr-shift,wire_length_um,1.30856e+06
+hornby_xbr-shift,wire_length_um,1.30908e+06
 xbr_tile-func,bench_beat_latency_max_cycles,6
 xbr_tile-func,bench_grant_latency_max_cycles,7
 xbr_tile-func,bench_permutation_throughput_pct,100
