@@ -22,7 +22,8 @@ Classes run from 0 to 3, and class 3 is the highest. Resets are active low.
 
 Input budgets give the latest time after the clock edge, counted from the
 mean clock arrival at the block's registers, at which an input may still
-change. Output budgets give the time before the next edge that the receiving
+change. The integration notes, section Clocks, give that arrival after the
+clock pin for every clock and corner. Output budgets give the time before the next edge that the receiving
 logic outside needs, so the output must be stable that long before it. All
 minimum delays are 0. In the ``shift`` mode every port without a shift budget
 of its own is held to 2.0 ns.
@@ -489,20 +490,30 @@ E3   ``scan_ph2``                 tiles 2 and 4
 E4   ``scan_ph3``                 tiles 3 and 5, and the ``scan_en`` flop
 ==== ============================ ===================================================
 
-The ``scan_en`` flop samples ``scan_en`` at E4, and its value is the scan
-enable of every register for the four edges of the next round. Present
-``scan_en`` from no later than 2.0 ns after one E4 until the next. The flop is
-cleared on entry, so the first round after entry always captures, and the
-first shift happens in round 2 if ``scan_en`` is high at the E4 of round 1.
+The scan ports' budgets count from the mean arrival of their phase at its
+registers, which lags the ``scan_clk`` edge at the pin: A0 for ``scan_ph0``
+and A3 for ``scan_ph3`` (828.5 and 913.2 ps at SS, 437.1 and 440.3 ps at FF,
+given for every corner in the integration notes, section Clocks). A tester
+that drives the ports on the ``scan_clk`` edges themselves loads every chain
+one bit off.
 
-``scan_in[k]`` is captured by the top's chain ``k`` at E1. Present each bit
-from no later than 2.0 ns after one E1 until the next.
+The ``scan_en`` flop samples ``scan_en`` at E4, and its value is the scan
+enable of every register for the four edges of the next round. At the pin,
+change ``scan_en`` only between A3 and A3 + 2.0 ns after an E4, and hold it
+until A3 after the next E4. The flop is cleared on entry, so the first round
+after entry always captures, and the first shift happens in round 2 if
+``scan_en`` is high at the E4 of round 1.
+
+``scan_in[k]`` is captured by the top's chain ``k`` at E1. At the pin, change
+each bit only between A0 and A0 + 2.0 ns after an E1, and hold it until A0
+after the next E1.
 
 ``scan_out[k]`` comes from a lockup latch on tile 5's clock, which opens while
 ``scan_ph3`` is low, so it is timed against the falling edge of ``scan_ph3``
-(E2). It changes only after E2 and is valid from 2.0 ns before the next E2
-until that edge, so sample it at the E1 of the next round. The bit that E4 of
-round k shifts into a chain's last flop can be sampled at E1 of round k+2.
+(E2). At the pin it changes only after A3 past an E2, and it is valid for
+the 2.0 ns up to A3 after the next E2. Sample it at the E2 of the next round,
+which lies inside that window at every corner. The bit that E4 of
+round k shifts into a chain's last flop can be sampled at E2 of round k+2.
 
 Exit
 ----
