@@ -52,4 +52,5 @@ R6     both          release 1.5, top figures    +0.0      0          +4.4      
 T13    xbr_tile      R6 layout, hold reference   -         -          +1.9       -              -         -
 T14    xbr_tile      routed repair, sign-off     +49.1     0          +4.2       0              0         3,256
 R7     both          release 1.6, top figures    +0.0      0          +5.1       0              0         4,701
+P19    hornby_xbr    routed, whole sign-off      +0.0      0          +4.7       0              0         4,684
 ====== ============= =========================== ========= ========== ========== ============== ========= ==========
