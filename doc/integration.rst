@@ -71,14 +71,22 @@ Clock         Period      Use at the boundary
 The port budgets count from the mean clock arrival at the block's registers.
 You must therefore clock the ingress buffer and the output queues so that
 their registers see ``clk`` at that mean arrival, or budget the difference.
-On the routed block of release run R7 the mean clock arrival that the budgets
-count from stands 613.5 ps after the ``clk`` pin at SS, 438.0 ps at TT and
-339.1 ps at FF, and the ``reg_clk`` mean 604.9, 430.3 and 332.2 ps after its
-pin (the sign-off command's figures). Release 1.5's (run R6) were 617.5, 442.1
-and 343.3 ps, and 606.4, 431.9 and 334.0 ps; release 1.4's 624.2, 446.7 and
-346.4 ps, and 636.6, 453.5 and 350.4 ps. The routed repair balances the top's
-own trees against the tiles' clock pins with delay pads of about 28 ps, so
-these figures move by a few ps with each rebuild of the top.
+On the routed block of release run R8 the means stand after the clock pins as
+follows (the sign-off command's figures, the phases after the ``scan_clk``
+pin). The routed repair balances the top's own trees against the tiles' clock
+pins with delay pads of about 28 ps, so these figures move by a few ps with
+each rebuild of the top.
+
+============= ========== ========== ==========
+Clock         SS         TT         FF
+============= ========== ========== ==========
+``clk``       638.5 ps   455.1 ps   351.8 ps
+``reg_clk``   639.5 ps   454.8 ps   350.8 ps
+``scan_ph0``  828.5 ps   578.1 ps   437.1 ps
+``scan_ph1``  887.2 ps   621.5 ps   469.8 ps
+``scan_ph2``  832.4 ps   569.4 ps   421.8 ps
+``scan_ph3``  913.2 ps   608.4 ps   440.3 ps
+============= ========== ========== ==========
 
 The budgets give the neighbours the following shares of a cycle.
 
@@ -99,9 +107,10 @@ scan ports                           2.0 ns against the phase named in the inter
 
 In ``shift`` the block divides ``scan_clk`` into four 200 MHz phases. The scan
 ports are timed against ``scan_ph0`` (``scan_in``) and ``scan_ph3``
-(``scan_en``, and ``scan_out`` on its falling edge), so your tester times them
-against ``scan_clk`` edges as the interface specification, section Scan mode,
-describes.
+(``scan_en``, and ``scan_out`` on its falling edge), so your tester must
+shift each port's window past the ``scan_clk`` edge by that phase's mean
+arrival in the table above, as the interface specification, section Scan
+mode, describes.
 
 Resets
 ======
@@ -216,8 +225,11 @@ netlist           ``xbr_tile.v``, with scan   ``hornby_xbr.v``, with scan, the t
                                               instances of ``xbr_tile``
 SPEF              ``xbr_tile.spef``           ``hornby_xbr.spef`` and
                                               ``hornby_xbr_parasitics.tcl``
-SDC               ``xbr_tile_func.sdc``,      ``hornby_xbr_func.sdc``,
-                  ``xbr_tile_shift.sdc``      ``hornby_xbr_shift.sdc``
+SDC               ``xbr_tile_func_slow.sdc``  ``hornby_xbr_func_slow.sdc`` and the
+                  and the other five of       other five of ``func`` and ``shift`` at
+                  ``func`` and ``shift`` at   ``slow``, ``typical`` and ``fast``
+                  ``slow``, ``typical`` and
+                  ``fast``
 chain definitions ``xbr_tile_chains.txt``     ``hornby_xbr_chains.txt``
 IR maps           ``ir/``, functional and     ``ir/``, functional and shift window,
                   shift cycle, VDD and VSS    VDD and VSS
@@ -237,12 +249,13 @@ folders on the command line::
 
     make views TILE_BASE=path/to/tile/results TOP_BASE=path/to/top/results
 
-The GDS, netlists, SPEF and SDC files are copies. The abstracts and timing
+The GDS, netlists and SPEF files are copies. The abstracts and timing
 views are written by the router from the routed databases, one corner in each
 session, because a session with several corners gives every view the slow
-corner's clock-to-output. The tile's timing views come first, since the top's
-view of each corner is written with the tile's view of the same corner in
-place of the tiles. The IR maps are copied from ``make ir-maps``, which is run
+corner's clock-to-output. The SDC files are written by OpenROAD from each
+level's routed DEF and SPEF, also one corner in each session. The tile's
+timing views come first, since the top's view of each corner is written with
+the tile's view of the same corner in place of the tiles. The IR maps are copied from ``make ir-maps``, which is run
 first where the maps are missing.
 
 Abstracts
@@ -312,6 +325,34 @@ figure.
 for each tile, by its instance path (``read_spef -path u_tile0``). Run it from
 ``build/views/hornby_xbr/`` after linking both netlists for flat timing.
 
+Constraints
+-----------
+
+The SDC views hold the block's constraints for ``func`` and ``shift`` at the
+slow, typical and fast corners, six files for each level. Read the file of the
+mode and corner that you time after the block's netlist and SPEF, in place of
+the project's own constraints. It sources no other file.
+
+Each port budget counts from one register of its clock, given as a reference
+pin (``-reference_pin``). The project's constraints choose that register each
+time they are read, as the one whose clock arrives nearest the mean arrival
+over the level's registers in the session that reads them. In your chip's
+session that choice would be made on whatever registers and corners the
+session holds, and on a machine without the sign-off command's installation
+they stop before any budget is set. ``make views`` therefore makes the choice on the
+routed level, in one session for each corner with that corner's cells and the
+level's SPEF, and writes the chosen pin into the file. Each file is otherwise
+the project's text line for line. It also sets every clock propagated, as the
+block's own timing does on the routed layout, and its first line names the
+corner, the layout and the commit.
+
+The reference pins differ between corners. The flow's constraints
+(``6_final.sdc``) hold a single reference pin for each clock, chosen once
+with every corner loaded by the routed repair. The sign-off command chooses again in
+each corner's session on its own extraction, so its pin can be another
+register of nearly the same clock arrival, which the read-back check below
+allows.
+
 Read-back checks
 ----------------
 
@@ -335,6 +376,15 @@ Target                    Check
                           slack than the layout. The top's reset
                           pins, timed by ``set_max_delay -ignore_clock_latency``, are
                           left out.
+``views-check-sdc``       Each SDC file read with its corner's cells, the hand-off
+                          netlist and SPEF in a session that sources nothing else:
+                          no ``source`` line and no call of ``at_mean_arrival``,
+                          every port with its budget, every port delay equal in
+                          value, clock and edge to the sign-off command's own
+                          constraints of that mode and corner, and each reference
+                          pin that of the sign-off command or within 1 ps of its
+                          clock arrival. It needs the sign-off command's run of
+                          each level on the same layout.
 ``views-check-netlist``   Each netlist proved equal to the RTL by the equivalence
                           checker, with ``scan_en`` held at 0, at the top
                           ``scan_mode`` too, and the tiles as black boxes compared at

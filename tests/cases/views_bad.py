@@ -50,15 +50,42 @@ def broken_netlist(text):
     return text
 
 
+def broken_sdc(text, netlist):
+    # Count the budgets from the clock tree's root, and leave the credit inputs without a budget
+    clock = re.search(r"^create_clock .*\[get_ports \{?(\w+)\}?\]", text, re.M)
+    reference = re.search(r"-reference_pin \[get_pins \{([^}]*)\}\]", text)
+    if not clock or not reference:
+        sys.exit("bad case: no clock or no reference pin in the constraints")
+    root = re.search(rf"^\s*\w+\s+(\S+)\s*\(\.(\w+)\({clock.group(1)}\)", netlist, re.M)
+    if not root:
+        sys.exit(f"bad case: no cell on {clock.group(1)} in the netlist")
+    instance = root.group(1).lstrip("\\")
+    pin = f"{instance}/{root.group(2)}"
+    text = text[:reference.start(1)] + pin + text[reference.end(1):]
+    lines = text.splitlines(keepends=True)
+    kept = [line for line in lines if not (line.startswith("set_input_delay") and "crd_return" in line)]
+    if len(kept) == len(lines):
+        sys.exit("bad case: no input delay on crd_return in the constraints")
+    print(f"bad case: budgets count from {pin} instead of {reference.group(1)}, "
+          f"{len(lines) - len(kept)} input delays of crd_return taken out")
+    return "".join(kept)
+
+
 parser = argparse.ArgumentParser(description="Write a broken copy of a hand-off view")
-parser.add_argument("kind", choices=["lef", "lib", "netlist"])
+parser.add_argument("kind", choices=["lef", "lib", "netlist", "sdc"])
 parser.add_argument("input", type=Path)
 parser.add_argument("output", type=Path)
+parser.add_argument("--netlist", type=Path, help="the level's netlist, for the constraints")
 arguments = parser.parse_args()
 
 if not arguments.input.is_file():
     sys.exit(f"bad case: no view {arguments.input}")
 source = arguments.input.read_text()
-result = {"lef": broken_lef, "lib": broken_lib, "netlist": broken_netlist}[arguments.kind](source)
+if arguments.kind == "sdc":
+    if not arguments.netlist or not arguments.netlist.is_file():
+        sys.exit("bad case: the constraints need the level's netlist")
+    result = broken_sdc(source, arguments.netlist.read_text())
+else:
+    result = {"lef": broken_lef, "lib": broken_lib, "netlist": broken_netlist}[arguments.kind](source)
 arguments.output.parent.mkdir(parents=True, exist_ok=True)
 arguments.output.write_text(result)
