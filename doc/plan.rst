@@ -813,11 +813,13 @@ depth 16 and at depth 4.
 RTL freeze
 ==========
 
-The RTL is frozen at commit ``400db11``, the last change to ``rtl/``. At that
-commit the bench passes every run on the RTL, the function checks of both
-levels pass with coverage and mutants, and the tile built from it is signed
-off. A later change to ``rtl/`` needs a reason from a report, a review or a
-failing test, and its commit names that reason.
+The RTL is frozen at commit ``533a2bd``, the last change to ``rtl/``, which
+mends the register block's view of a core reset after a failing bench run
+(the error-register reads across a core reset). With the bench of commit
+``ee317c9`` every run passes on that RTL, the function checks of both levels
+pass with coverage and mutants, and the tile's functional run and both of the
+top's runs pass the sign-off command on the layouts built from it (run P19). A later change to ``rtl/`` needs a reason from a report, a review
+or a failing test, and its commit names that reason.
 
 Verification
 ============
