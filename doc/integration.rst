@@ -449,20 +449,23 @@ Four ``scan_clk`` rising edges form one 5 ns round, E1 to E4, which raise
 ``scan_ph0`` to ``scan_ph3`` in turn. Each chain moves by one flop in each
 round. ``scan_en`` is sampled at E4 and holds for the four edges of the next
 round, so you change it one round ahead. The ``scan_en`` flop is cleared on
-entry, so the first round after entry always captures.
+entry, so the first round after entry always captures. The scan ports'
+windows at the pins follow each E1 and E4 by the mean arrival of ``scan_ph0``
+(A0) or ``scan_ph3`` (A3) in the table of section Clocks, as the interface
+specification, section Scan mode, gives them.
 
 To load a pattern, present on ``scan_in[k]`` the bit for the last flop of
-chain ``k`` first and the bit for flop 1 last, one bit a round, from 2.0 ns
-after one E1 until the next E1. To place value ``v`` in a flop of polarity
+chain ``k`` first and the bit for flop 1 last, one bit a round, each changed
+between A0 and A0 + 2.0 ns after an E1 and held until A0 after the next E1. To place value ``v`` in a flop of polarity
 ``p``, present ``v`` where ``p`` is ``+`` and its complement where ``p`` is
 ``-``. Chains shorter than the longest are padded at their start with bits
 that you don't care about.
 
-To capture, hold ``scan_en`` low for one round, and raise it again before the
-next E4.
+To capture, lower ``scan_en`` between A3 and A3 + 2.0 ns after an E4, and
+raise it again in the same window after the next E4.
 
-To unload, keep shifting. ``scan_out[k]`` is sampled at E1. The bit that E4 of
-round ``r`` moves into a chain's last flop is seen at E1 of round ``r + 2``, and
+To unload, keep shifting. ``scan_out[k]`` is sampled at E2. The bit that E4 of
+round ``r`` moves into a chain's last flop is seen at E2 of round ``r + 2``, and
 the following flops come out one a round. A flop of polarity ``p`` that holds
 ``b`` shows at ``scan_out`` the value ``b`` where ``p`` equals the chain's
 polarity at ``scan_out``, and its complement where they differ. The unload of
