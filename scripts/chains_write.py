@@ -381,9 +381,12 @@ PROTOCOL = {
 #   (tiles 3 and 5 and the scan_en flop). Each chain moves by one flop per round.
 #   scan_en is sampled at E4 and applies to all four edges of the next round. The scan_en flop is
 #   cleared on entry, so the first round captures and the first shift comes in round 2.
-#   Present scan_in[k] from 2.0 ns after one E1 until the next E1, which captures it.
-#   scan_out[k] leaves a lockup latch on tile 5's clock and is sampled at E1. The bit that E4 of
-#   round r moves into a chain's last flop is seen at E1 of round r+2.
+#   The ports' windows follow the scan_clk edges at the pins by the mean arrival of scan_ph0 (A0) or
+#   scan_ph3 (A3) at the registers, which the integration notes give for each corner.
+#   Change scan_in[k] between A0 and A0 + 2.0 ns after an E1 and hold it until A0 after the next E1,
+#   which captures it. Change scan_en in the same window after an E4, shifted by A3.
+#   scan_out[k] leaves a lockup latch on tile 5's clock and is sampled at E2. The bit that E4 of
+#   round r moves into a chain's last flop is seen at E2 of round r+2.
 # Leaving shift
 #   Stop scan_clk low after an E4, then lower scan_mode, with scan_clk low for 5 ns on each side,
 #   and apply rst_n and reg_rst_n at their minimum lengths before functional traffic.""",

@@ -810,7 +810,7 @@ module xbr_tb;
     int phase;
     phase = edge_phase(scan_edges);
 
-    // scan_out is read at E1, as the tester reads it
+    // Read scan_out at E1, between its changes at E2
     if (phase == 0 && scan_out !== 8'h00) begin
       fail($sformatf("scan_out is %b at scan_clk edge %0d", scan_out, scan_edges));
     end
