@@ -3,7 +3,7 @@ Hornby-XBR integration notes
 =============================
 
 Hornby-XBR is delivered as one hard block, ``hornby_xbr``, of
-191.538 x 592.920 um in ASAP7 (the die of runs P10 and R2 to R7). It contains eight copies of the hardened tile
+191.538 x 592.920 um in ASAP7 (the die of runs P10 and R2 to R8). It contains eight copies of the hardened tile
 ``xbr_tile`` and no other macros. The ingress buffer abuts its south edge,
 and the output-queue memories abut its west edge (outputs 0 to 15) and east
 edge (outputs 16 to 31). The block runs its core at 1.171875 GHz and its
@@ -193,14 +193,14 @@ top's sign-off configuration reads them from there.
 
 The static drop is held to 1.8% at the top and 0.6% in each tile at the
 measured power, which gives 3% at 1.25 times that power. The functional case
-(sustained permutation traffic) reads 0.85% on VDD and 0.78% on VSS at the
-top and 0.296% on VDD and 0.257% on VSS in the tile (run R7). The tile's busiest shift
+(sustained permutation traffic) reads 0.83% on VDD and 0.81% on VSS at the
+top and 0.296% on VDD and 0.257% on VSS in the tile (run R8). The tile's busiest shift
 window cannot be measured by the sign-off command, which takes power over
 whole cycles of the tile's 5 ns phase only. It is bounded from the whole shift
-cycle: 0.361% in the tile, at 14.0 mW a tile (run R7, ``make
+cycle: 0.361% in the tile, at 14.0 mW a tile (run R8, ``make
 check-shift-ir``). The top's shift window holds whole ``scan_clk`` cycles, so
 the sign-off command solves it, with each tile counted at that bound: 0.84% on
-VDD and 0.90% on VSS (run R7). The maps in ``doc/images/ir/`` are drawn by
+VDD and 0.90% on VSS (run R8). The maps in ``doc/images/ir/`` are drawn by
 ``make ir-maps`` from those runs; the tile's shift map is its whole shift
 cycle's, and the window bound is four times that drop.
 
@@ -290,33 +290,34 @@ in your own constraints, as the block's constraints do.
 Insertion delay   slow           typical        fast
 ================= ============== ============== ==============
 tile              175 to 215 ps  124 to 152 ps  94 to 118 ps
-top               554 to 644 ps  392 to 470 ps  291 to 378 ps
+top               580 to 668 ps  417 to 485 ps  310 to 388 ps
 ================= ============== ============== ==============
 
 The figures are the views' shortest and longest clock tree paths at the
-smallest input slew, from the views of release run R7, as
+smallest input slew, from the views of release run R8, as
 ``make views-min-period`` reads them (run V1). The insertion delay
 of the top runs from its ``clk`` pin to its registers and to the tiles'
 registers. Your clock tree must deliver the ingress buffer's and
 the output queues' clock at that delay, or you must budget the difference.
 
 Each view states a minimum period at ``clk``. The tile's is the least period
-of its register paths. The top's stands within 0.22 ps of its register paths'
-on release 1.6's layouts (``make views-min-period`` on R7's layouts). On R4 to
-R6's layouts it stood higher at SS and TT, because the timer counted the paths
-out of the chains' lockup latches, which borrow, into it (run V1; 852.2 against
-829.5 ps at SS on R6's):
+of its register paths. The top's stands higher at SS and TT on release 1.7's
+layouts (``make views-min-period`` on R8's), because the timer counts the paths
+out of the chains' lockup latches, which borrow, into it (run V1). The slow
+view's figure lies above the 853.3 ps core period:
 
 ================= ============== ============== ==============
 Top, ``clk``      slow           typical        fast
 ================= ============== ============== ==============
-View's figure     842.2 ps       605.5 ps       504.9 ps
-Register paths    842.0 ps       605.3 ps       504.8 ps
+View's figure     868.6 ps       627.4 ps       511.6 ps
+Register paths    841.5 ps       617.3 ps       511.5 ps
+Latch paths cut   835.8 ps       617.5 ps       511.6 ps
 ================= ============== ============== ==============
 
-The register paths include the 26 ps of setup uncertainty. Where the lockup
-latches set the view's figure, as on R6's layouts, it errs on the safe side,
-since they carry only scan data, which functional mode does not capture. The port budgets, not the registers,
+The register paths include the 26 ps of setup uncertainty. The third row is a
+view written with the paths through the lockup latches cut. Where the latches
+set the view's figure it errs on the safe side, since they carry only scan
+data, which functional mode does not capture. The port budgets, not the registers,
 hold the top at 853.3 ps: they are fixed times and do not scale with the
 period, so time the block's arcs at your period rather than against either
 figure.
@@ -496,7 +497,7 @@ project's own checks or stay open:
 - The tile's busiest 1.25 ns shift window. The sign-off command takes power
   over whole cycles of the tile's 5 ns shift phase only, so it cannot judge
   the window. The project's bound from the whole shift cycle stands in
-  (0.361% against 0.6%, run R7), and the top's shift run counts each tile at
+  (0.361% against 0.6%, run R8), and the top's shift run counts each tile at
   that bound. The tile's shift map is the whole cycle's drop, not the window's.
 - The Liberty read-back leaves out the top's reset pins, which the block's
   constraints time with ``set_max_delay -ignore_clock_latency``.

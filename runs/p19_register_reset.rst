@@ -1,5 +1,5 @@
 P19: the top rebuilt on the mended register block
-================================================
+=================================================
 
 The register block acknowledged ``PORT_ERROR`` and ``OUTPUT_ERROR`` transfers while the core was in reset. It
 learned of a core reset only from ``req_ready`` through its two-flop synchronizer on ``reg_clk``, and
@@ -76,10 +76,17 @@ another ingress pin; both are ingress inputs with the specification's minimum de
 
 The sign-off command's mean clock arrivals, which the integration notes now give for every clock, are
 638.5, 455.1 and 351.8 ps for ``clk`` at SS, TT and FF. Read at its reference register in sign-off's SS
-session the arrival is 591.1 ps early and 685.9 ps late, whose midpoint is the same 638.5 ps. The flow's own
-figure on the same layout is 614.5 ps at SS, and release 1.6's notes gave 613.5 ps for R7, close to the
-flow's figure rather than to the command's; where that figure was taken was not recorded, and the 24 ps
-between the flow's and the command's mean at SS was not traced.
+session the arrival is 591.1 ps early and 685.9 ps late, whose midpoint is the same 638.5 ps. Release 1.6's
+notes gave 613.5 ps for R7. The flow prints its own mean, 614.5 ps, when it picks its reference register at
+the start of the routed repair, and the repair then pads the top's own trees against the tiles' clock
+pins::
+
+    Eco: late tree of u_test_clock.u_core_mux.u_select at a mean of 612.3 ps against 643.5, +1 pads
+    Eco: late tree of u_test_clock.u_register_mux.u_select at a mean of 615.2 ps against 643.5, +1 pads
+
+One pad of about 28 ps at the root of the core and register trees accounts for the 24 to 25 ps, and the
+top's timing views show the same rise of their insertion delay against R7's (run R8). R7's log is not kept,
+so that it had no pad there is inferred.
 
 Not run here: the project's own checks other than the floorplan check (skew, flat timing, utilization,
 SLVT share, scan shift simulation and IR maps run in the release run R8).

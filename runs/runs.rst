@@ -5,7 +5,8 @@ One row a run that decided something. Slack is at the slow corner (SS, 0.63 V, 1
 setup uncertainty unless a row says otherwise. Placed figures use ideal clocks and the placer's wire estimate. A dash
 means the run did not reach the stage that gives the figure. Each run has a record of its own,
 whose title begins with the run's name. The top's WNS of +0.0 ps from P10 on is a lockup latch that borrows, whose
-slack is zero by definition; the worst edge-triggered end of R4 has +1.7 ps (record V1), that of R6 +2.2 ps, that of R7 +3.4 ps.
+slack is zero by definition; the worst edge-triggered end of R4 has +1.7 ps (record V1), that of R6 +2.2 ps, that of R7 +3.4 ps,
+that of P19 and R8 +4.4 ps.
 
 ====== ============= =========================== ========= ========== ========== ============== ========= ==========
 Run    Level         Stage reached               WNS ps    TNS ps     Hold ps    GR overflow    DRC       Area um2
@@ -53,4 +54,5 @@ T13    xbr_tile      R6 layout, hold reference   -         -          +1.9      
 T14    xbr_tile      routed repair, sign-off     +49.1     0          +4.2       0              0         3,256
 R7     both          release 1.6, top figures    +0.0      0          +5.1       0              0         4,701
 P19    hornby_xbr    routed, whole sign-off      +0.0      0          +4.7       0              0         4,684
+R8     both          release 1.7, top figures    +0.0      0          +4.7       0              0         4,684
 ====== ============= =========================== ========= ========== ========== ============== ========= ==========
