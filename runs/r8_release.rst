@@ -117,6 +117,10 @@ passed``)::
                (scan_en held at 0; at the top scan_mode too)
     SCAN PASS  both levels, every chain loaded and unloaded from the chain definitions alone
 
+``make views-check-sdc-bad`` then saw the constraint check fail the unresolved project file (a source line
+and a call of ``at_mean_arrival``) and a resolved file with the reference moved to the clock root and the
+credit budgets taken out.
+
 ``make views-min-period`` (24 s)::
 
     min_period: xbr_tile slow view 813.60 ps, layout's register paths 813.60 ps (TT 567.91 and 567.89 ps,
@@ -146,7 +150,7 @@ CI (``.ci/run`` with an empty ``HOME``, its steps in four lanes side by side) in
 Commit       Beside                                          Time         Result
 ============ =============================================== ============ ==================================
 ``b1a0943``  R8's tile and top layout steps                  409 s        11 passed, 0 failed
-@CI2@
+``cfccd8c``  the constraint check's bad cases                421 s        11 passed, 0 failed
 ============ =============================================== ============ ==================================
 
 Not run on R8: the flow's per-mode timing report and its comparison with sign-off (``flow-top-mode-timing``,
