@@ -141,6 +141,35 @@ carry only scan data, which functional mode does not capture. The view's inserti
 arrival did (638.5 against 613.5 ps), which the delay pad at the root of the top's trees in P19's routed
 repair accounts for (P19's record). Why the latch paths set the figure on R8 and not on R7 was not traced.
 
+Flow timing against sign-off
+----------------------------
+
+After the views, ``make -f flow/top.mk flow-top-mode-timing`` (35 s) and ``flow-top-compare`` ran in the same
+clone on R8's top and its functional sign-off run. The two timers name the same worst end in all 12 cases
+of mode, corner and check, within 4.1 ps:
+
+====== ====== ======= =========== ===========
+Mode   Corner Check   Flow        Sign-off
+====== ====== ======= =========== ===========
+func   SS     setup   +0.0 ps     +0.0 ps
+func   SS     hold    +13.6 ps    +13.6 ps
+func   TT     setup   +37.6 ps    +41.7 ps
+func   TT     hold    +9.5 ps     +9.5 ps
+func   FF     setup   +113.9 ps   +116.7 ps
+func   FF     hold    +5.0 ps     +4.7 ps
+shift  SS     setup   +300.5 ps   +298.6 ps
+shift  SS     hold    +13.6 ps    +13.6 ps
+shift  TT     setup   +592.0 ps   +589.7 ps
+shift  TT     hold    +9.5 ps     +9.5 ps
+shift  FF     setup   +725.3 ps   +725.2 ps
+shift  FF     hold    +5.2 ps     +5.2 ps
+====== ====== ======= =========== ===========
+
+As on R7, ``reg_ack`` in ``shift`` is the one end within 100 ps of the worst hold that parts by more than
+5 ps (79.0, 51.2 and 36.2 ps at SS, TT and FF). The estimate of ``flow/scripts/top_hold_cells.py``: of the
+2,980 hold cells, 81 could come out at a 5 ps margin and 51 at 10 ps (176 and 88 on R7's layout); none
+lies on no path timed for hold.
+
 CI
 --
 
@@ -152,6 +181,3 @@ Commit       Beside                                          Time         Result
 ``b1a0943``  R8's tile and top layout steps                  409 s        11 passed, 0 failed
 ``cfccd8c``  the constraint check's bad cases                421 s        11 passed, 0 failed
 ============ =============================================== ============ ==================================
-
-Not run on R8: the flow's per-mode timing report and its comparison with sign-off (``flow-top-mode-timing``,
-``flow-top-compare``) and the hold-cell estimate, whose last figures are R7's.
