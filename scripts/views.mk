@@ -232,7 +232,8 @@ views-check-lef-bad:
 	$(call views_expect_failure,lef_bad,"^FAIL outline" "^FAIL pins" "^FAIL keepout" "^LEF FAIL",\
 	  $(VIEWS_CHECK_LEF_TILE) --lef $(VIEWS_CHECKS)/cases/xbr_tile_bad.lef)
 
-# Timing view against the layout's own timing at its corner, port by port
+# Timing view against the layout's own timing at its corner, port by port, and the minimum period that it
+# states at each clock port against that clock's period
 # rst_n and reg_rst_n are timed by set_max_delay -ignore_clock_latency, which a view can't carry.
 # 5 ps on either side bounds the interpolation of the view's tables. Views timed with a gate's tied inputs
 # switching together read up to 19 ps less hold slack than the layout at the slow corner.
@@ -267,7 +268,7 @@ views-check-lib-bad:
 	@mkdir -p $(VIEWS_CHECKS)/cases
 	$(VIEWS_PYTHON) $(VIEWS_ROOT)/tests/cases/views_bad.py lib $(VIEWS_TILE)/xbr_tile_slow.lib \
 	  $(VIEWS_CHECKS)/cases/xbr_tile_slow_bad.lib
-	$(call views_expect_failure,lib_bad,"^FAIL arcs" "rst_n setup" "^LIB FAIL",\
+	$(call views_expect_failure,lib_bad,"^FAIL arcs" "rst_n setup" "^FAIL period" "^LIB FAIL",\
 	  $(MAKE) -s -f $(VIEWS_ROOT)/scripts/views.mk VIEWS_CHECKS=$(VIEWS_CHECKS)/cases/lib_run \
 	  VIEWS_BAD_LIB=$(VIEWS_CHECKS)/cases/xbr_tile_slow_bad.lib views-check-lib-tile-bad-run)
 

@@ -103,6 +103,49 @@ if {$side eq "layout"} {
   exit 0
 }
 
+# The minimum period that the view states at each clock port, which must not lie above that clock's period
+# A chip timed at the block's period would otherwise flag a block that its own sign-off passes.
+proc view_min_periods {path} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  set periods [dict create]
+  set pattern {related_pin : "([^"]+)";\s+timing_type : minimum_period;\s+rise_constraint\(scalar\) \{\s+}
+  append pattern {values\("([-0-9.e]+)"\)}
+  foreach {- pin value} [regexp -all -inline $pattern $text] {
+    dict set periods $pin $value
+  }
+  return $periods
+}
+set stated [view_min_periods $::env(VIEWS_MODEL)]
+set period_problems {}
+set period_notes {}
+foreach clock [all_clocks] {
+  set sources [get_property $clock sources]
+  if {[llength $sources] != 1 || ![llength [get_ports -quiet [get_full_name [lindex $sources 0]]]]} continue
+  set port [get_full_name [lindex $sources 0]]
+  if {[get_property $clock is_generated]} continue
+  set period [get_property $clock period]
+  if {![dict exists $stated $port]} {
+    lappend period_notes "$port none"
+    continue
+  }
+  set minimum [dict get $stated $port]
+  lappend period_notes [format "%s %.2f of %.2f ps" $port $minimum $period]
+  if {$minimum > $period} {
+    lappend period_problems [format "%s: the view's minimum period %.2f ps lies above the clock's period %.2f ps" \
+      $port $minimum $period]
+  }
+}
+if {![dict exists $stated clk]} {
+  lappend period_problems "clk: the view states no minimum period"
+}
+set period_status [expr {[llength $period_problems] ? "FAIL" : "PASS"}]
+puts "$period_status period [join $period_notes {, }]"
+foreach problem $period_problems {
+  puts "  $problem"
+}
+
 # Compare each port with the layout
 # A view that promises more slack than the layout has is wrong at once; one that promises less only
 # wastes margin, so it is allowed a wider band.
@@ -159,6 +202,7 @@ dict for {name values} $layout {
   }
 }
 set status [expr {[llength $problems] ? "FAIL" : "PASS"}]
+set overall [expr {$status eq "PASS" && $period_status eq "PASS" ? "PASS" : "FAIL"}]
 if {[llength $skipped]} {
   puts "lib: left out [join $skipped {, }]"
 }
@@ -169,5 +213,5 @@ puts [format "%s arcs %d port checks, view at most %g ps above and %g ps below t
 foreach problem [lrange $problems 0 9] {
   puts "  $problem"
 }
-puts "LIB $status"
-exit [expr {$status eq "PASS" ? 0 : 1}]
+puts "LIB $overall"
+exit [expr {$overall eq "PASS" ? 0 : 1}]

@@ -36,7 +36,14 @@ def broken_lib(text):
     body = re.sub(r"values\(([^;]*)\);", lambda table: number.sub(
         lambda value: f"{float(value.group(0)) - 40:g}", table.group(0)), arc.group(1))
     text = text[:arc.start(1)] + body + text[arc.end(1):]
-    print(f"bad case: setup arcs of {owner[-1] if owner else 'the first pin'} 40 ps short")
+    # and state a minimum period at clk of 1000 ps, above the core period
+    period = re.search(r'related_pin : "clk";\s+timing_type : minimum_period;\s+rise_constraint\(scalar\) \{\s+'
+                       r'values\("([-0-9.e]+)"\)', text)
+    if not period:
+        sys.exit("bad case: no minimum period of clk in the view")
+    text = text[:period.start(1)] + "1000" + text[period.end(1):]
+    print(f"bad case: setup arcs of {owner[-1] if owner else 'the first pin'} 40 ps short, "
+          f"minimum period of clk {period.group(1)} ps raised to 1000 ps")
     return text
 
 
