@@ -40,13 +40,16 @@ VIEWS_LIBS_fast    = $(call views_corner_libs,FF)
 # on them, the top's in functional mode
 VIEWS_TILE_SDC = $(VIEWS_ROOT)/constraints/xbr_tile_flow.sdc
 VIEWS_TOP_SDC  = $(VIEWS_ROOT)/constraints/hornby_xbr_func.sdc
+# and, at both levels, with the paths that carry only scan data left out
+export VIEWS_FUNCTIONAL_SDC = $(VIEWS_ROOT)/constraints/views_functional.sdc
 
 VIEWS_TILE_INPUTS = $(addprefix $(TILE_BASE)/6_final.,odb gds v spef)
 VIEWS_TOP_INPUTS  = $(addprefix $(TOP_BASE)/6_final.,odb v spef) $(TOP_BASE)/6_1_merged.gds
 
 .PHONY: views views-tile views-top views-chains views-manifest views-check views-check-bad \
   views-check-lef views-check-lib views-check-sdc views-check-netlist views-check-chains \
-  views-check-lef-bad views-check-lib-bad views-check-sdc-bad views-check-netlist-bad views-check-chains-bad
+  views-check-lef-bad views-check-lib-bad views-check-sdc-bad views-check-netlist-bad views-check-chains-bad \
+  views-check-scan-data views-check-scan-data-bad
 
 views: views-tile views-top views-chains views-manifest
 	@echo "views: every view of both levels in $(VIEWS)"
@@ -195,11 +198,12 @@ views-manifest:
 	@echo "views: $$(($$(wc -l < $(VIEWS)/MANIFEST.txt) - 6)) files listed in $(VIEWS)/MANIFEST.txt"
 
 # Read-back checks
-views-check: views-check-lef views-check-lib views-check-sdc views-check-netlist views-check-chains
+views-check: views-check-lef views-check-lib views-check-scan-data views-check-sdc views-check-netlist \
+  views-check-chains
 	@echo "views: every read-back check passed"
 
-views-check-bad: views-check-lef-bad views-check-lib-bad views-check-sdc-bad views-check-netlist-bad \
-  views-check-chains-bad
+views-check-bad: views-check-lef-bad views-check-lib-bad views-check-scan-data-bad views-check-sdc-bad \
+  views-check-netlist-bad views-check-chains-bad
 	@echo "views: every read-back check failed its broken input"
 
 # Run a check on a broken input and insist that it fails with the named lines: name, patterns, command
@@ -275,6 +279,23 @@ views-check-lib-bad:
 .PHONY: views-check-lib-tile-bad-run
 views-check-lib-tile-bad-run:
 	$(call views_check_lib_run,xbr_tile,slow,$(VIEWS_LIBS_slow),$(VIEWS_BAD_LIB))
+
+# The functional views' exception on two small blocks: a lockup latch that drives only a scan input and
+# scan_out, after which no timed path may end at a scan input or at the latch, and one that also drives a
+# flop's functional input, which the exception must refuse
+VIEWS_CHECK_SCAN_DATA = VIEWS_LIBS="$(VIEWS_LIBS_slow)" $(VIEWS_STA) -no_splash -exit \
+  $(VIEWS_ROOT)/tests/cases/views_scan_data.tcl
+
+views-check-scan-data:
+	@echo "views: the functional views' exception on a block whose lockup latch carries only scan data"
+	@mkdir -p $(VIEWS_CHECKS)
+	@VIEWS_SCAN_TOP=views_scan_good $(VIEWS_CHECK_SCAN_DATA) > $(VIEWS_CHECKS)/scan_data.log 2>&1; status=$$?; \
+	  grep -E "^(views|PASS|FAIL)" $(VIEWS_CHECKS)/scan_data.log; \
+	  test $$status = 0 && grep -q "^PASS scan data" $(VIEWS_CHECKS)/scan_data.log
+
+views-check-scan-data-bad:
+	$(call views_expect_failure,scan_data_bad,"^FAIL scan data" "takes more than scan data",\
+	  VIEWS_SCAN_TOP=views_scan_bad $(VIEWS_CHECK_SCAN_DATA))
 
 # Constraints against sign-off's at each corner, read with the hand-off netlist and SPEF in a session that
 # never sources the sign-off procedures: every port budgeted, every port delay as sign-off's, and each
@@ -385,14 +406,15 @@ views-check-chains-bad:
 	  --chains $(VIEWS_CHECKS)/cases/hornby_xbr_chains_bad.txt)
 	@echo "views: every broken chain definition failed on its own chain"
 
-# Minimum period and insertion delay that each timing view states, beside the layout's own least period
+# Minimum period and insertion delay that each timing view states, beside the least period of the layout's
+# functional register paths, read as the view was written
 VIEWS_MIN_PERIOD = $(VIEWS_CHECKS)/min_period
 
 # One level at one corner: level, corner, libraries, database folder, constraints
 define views_min_period_run
 	@test -f $(VIEWS)/$(1)/$(1)_$(2).lib || { echo "views: no $(VIEWS)/$(1)/$(1)_$(2).lib"; exit 1; }
 	@VIEWS_CORNER=$(2) VIEWS_DESIGN=$(1) VIEWS_LIBS="$(3)" VIEWS_ODB=$(4)/6_final.odb VIEWS_SPEF=$(4)/6_final.spef \
-	  VIEWS_SDC=$(5) VIEWS_LIB_OUT=$(VIEWS)/$(1)/$(1)_$(2).lib VIEWS_SCRATCH=$(VIEWS_MIN_PERIOD)/$(1)_cut_$(2).lib \
+	  VIEWS_SDC=$(5) VIEWS_LIB_OUT=$(VIEWS)/$(1)/$(1)_$(2).lib \
 	  $(VIEWS_ROUTER_SESSION) $(VIEWS_ROOT)/flow/scripts/views_min_period.tcl > $(VIEWS_MIN_PERIOD)/$(1)_$(2).log 2>&1 \
 	  || { tail -20 $(VIEWS_MIN_PERIOD)/$(1)_$(2).log; exit 1; }
 	@grep "^min_period: $(1) " $(VIEWS_MIN_PERIOD)/$(1)_$(2).log

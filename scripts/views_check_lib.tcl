@@ -68,6 +68,13 @@ if {[catch {read_sdc $::env(VIEWS_SDC)} message]} {
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
+# Leave out the paths that carry only scan data, as the view was written
+if {[catch {source $::env(VIEWS_FUNCTIONAL_SDC)} message]} {
+  puts "FAIL exceptions on the $side side: $message"
+  puts "LIB FAIL"
+  exit 1
+}
+
 # The view's arcs hold no derate, so the constraints' derates apply on both sides.
 if {$side eq "layout"} {
   read_spef $::env(VIEWS_SPEF)

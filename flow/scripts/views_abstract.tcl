@@ -17,6 +17,9 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 
+# Leave out the paths that carry only scan data, which functional use does not capture
+source $::env(VIEWS_FUNCTIONAL_SDC)
+
 # Take the routed level's own parasitics
 read_spef $::env(VIEWS_SPEF)
 

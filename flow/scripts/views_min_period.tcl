@@ -3,7 +3,6 @@
 set corner $::env(VIEWS_CORNER)
 set design $::env(VIEWS_DESIGN)
 set view $::env(VIEWS_LIB_OUT)
-set scratch $::env(VIEWS_SCRATCH)
 
 # Read the view's minimum period and insertion delay for the core clock
 # The insertion is each clock tree path's first table entry, at the smallest input slew.
@@ -41,6 +40,9 @@ read_spef $::env(VIEWS_SPEF)
 source $::env(TIMER_INPUTS_HOOK)
 set_clock_latency -source 0 [all_clocks]
 
+# Leave out the paths that carry only scan data, as the view was written
+source $::env(VIEWS_FUNCTIONAL_SDC)
+
 # Take the least period of clk from the timer's report
 proc least_period {args} {
   with_output_to_variable text {report_clock_min_period {*}$args}
@@ -51,24 +53,16 @@ proc least_period {args} {
 }
 set registers [least_period]
 set ports [least_period -include_port_paths]
+set period [get_property [get_clocks clk] period]
 
-# Name the register paths that set it, ending at edge-triggered registers, since the lockup latches borrow
-set ends [concat [all_registers -edge_triggered -data_pins] \
-            [get_pins -quiet -of_objects [get_cells -quiet u_tile*] -filter "direction==input"]]
+# Name the register paths that set it
+puts "min_period: worst register paths of clk at the $corner corner"
 set starts [concat [all_registers -clock_pins] \
               [get_pins -quiet -of_objects [get_cells -quiet u_tile*] -filter "direction==output"]]
-puts "min_period: worst edge-triggered register paths of clk at the $corner corner"
+set ends [concat [all_registers -data_pins] \
+            [get_pins -quiet -of_objects [get_cells -quiet u_tile*] -filter "direction==input"]]
 report_checks -path_delay max -from $starts -to $ends -format end -group_path_count 5 -digits 2
 
-# Write a view again with the paths into and out of the lockup latches cut
-set latches [all_registers -level_sensitive]
-if {[llength $latches]} {
-  set_false_path -to [all_registers -level_sensitive -data_pins]
-  set_false_path -from [all_registers -level_sensitive -clock_pins]
-}
-write_timing_model -scene $corner -library_name ${design}_cut_$corner $scratch
-set stated_cut [lindex [view_clock $scratch] 0]
-
-puts [format "min_period: %s %s view %.2f ps, layout's register paths %.2f ps, with port paths at their\
- budgets %.2f ps; a view written with the paths through its %d lockup latches cut %.2f ps; insertion in the view %.1f to %.1f ps" \
-  $design $corner $stated $registers $ports [llength $latches] $stated_cut $earliest $latest]
+puts [format "min_period: %s %s view %.2f ps, layout's functional register paths %.2f ps, with port paths\
+ at their budgets %.2f ps, clk period %.2f ps; insertion in the view %.1f to %.1f ps" \
+  $design $corner $stated $registers $ports $period $earliest $latest]
