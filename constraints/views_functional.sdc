@@ -4,10 +4,10 @@
 # view's minimum period nor its arcs. Functional use holds scan_en low: every scan flop then takes its
 # functional input, and nothing that arrives at its scan input (SI) is captured. The equivalence of each
 # level's hand-off netlist with the RTL (make views-check), proven with scan_en and scan_mode at 0 and the
-# scan outputs taken off, shows it: each register of the netlist takes the RTL's next state, and no
-# register of the RTL has a scan input. The lockup latches lie on the scan chains alone: each takes a
-# chain's last scan output and drives the next chain's first scan input or a scan_out port, which
-# functional use ignores; this file stops the session if a latch reaches anything else.
+# scan outputs taken off, shows it: the netlist then behaves as the RTL at every output, and at the top at
+# every pin of the tiles, while no register of the RTL has a scan input. The lockup latches lie on the scan
+# chains alone: each takes a chain's last scan output and drives the next chain's first scan input or a
+# scan_out port, which functional use ignores; this file stops the session if a latch reaches anything else.
 #
 # The timing checks of the scan flops' SI pins and of the lockup latches' D pins are therefore disabled,
 # which ends every scan data path. A path exception to those pins would not serve: the timer's model writer
