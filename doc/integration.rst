@@ -283,6 +283,16 @@ constraints that the top was built with, and the top's views from the
 functional constraints. Where a gate has two inputs on one signal, the arcs
 count one input switching at a time, as the sign-off timer does (run P16).
 
+The views describe functional use, in which ``scan_en`` is low and no scan
+data is captured. Every session that writes or reads them also reads
+``constraints/views_functional.sdc``, which disables the timing checks of the
+scan flops' scan inputs and of the chains' lockup latches, at both levels,
+and gives its reason. The paths that carry only scan data therefore set
+neither a view's minimum period nor its arcs, and ``scan_in`` has no setup or
+hold arc in any view. Time the scan paths in shift mode with the netlists,
+the SPEF and the ``shift`` SDC views (section Constraints), as the block's
+sign-off does.
+
 The arcs hold no timing derate. Apply the 5% OCV derate of the specification
 in your own constraints, as the block's constraints do.
 
@@ -294,33 +304,31 @@ top               580 to 668 ps  417 to 485 ps  310 to 388 ps
 ================= ============== ============== ==============
 
 The figures are the views' shortest and longest clock tree paths at the
-smallest input slew, from the views of release run R8, as
-``make views-min-period`` reads them (run V1). The insertion delay
+smallest input slew, from the views of release run R8's layouts, as
+``make views-min-period`` reads them (run V2). The insertion delay
 of the top runs from its ``clk`` pin to its registers and to the tiles'
 registers. Your clock tree must deliver the ingress buffer's and
 the output queues' clock at that delay, or you must budget the difference.
 
-Each view states a minimum period at ``clk``. The tile's is the least period
-of its register paths. The top's stands higher at SS and TT on release 1.7's
-layouts (``make views-min-period`` on R8's), because the timer counts the paths
-out of the chains' lockup latches, which borrow, into it (run V1). The slow
-view's figure lies above the 853.3 ps core period:
+Each view states a minimum period at ``clk``, which the functional register
+paths set; ``make views-check`` fails a view whose minimum period at any clock
+port lies above that clock's period. On R8's layouts (run V2):
 
 ================= ============== ============== ==============
-Top, ``clk``      slow           typical        fast
+``clk``           slow           typical        fast
 ================= ============== ============== ==============
-View's figure     868.6 ps       627.4 ps       511.6 ps
-Register paths    841.5 ps       617.3 ps       511.5 ps
-Latch paths cut   835.8 ps       617.5 ps       511.6 ps
+tile, view        813.6 ps       567.9 ps       439.4 ps
+tile, registers   813.6 ps       567.9 ps       439.4 ps
+top, view         835.8 ps       617.5 ps       511.6 ps
+top, registers    835.5 ps       617.3 ps       511.5 ps
 ================= ============== ============== ==============
 
-The register paths include the 26 ps of setup uncertainty. The third row is a
-view written with the paths through the lockup latches cut. Where the latches
-set the view's figure it errs on the safe side, since they carry only scan
-data, which functional mode does not capture. The port budgets, not the registers,
-hold the top at 853.3 ps: they are fixed times and do not scale with the
-period, so time the block's arcs at your period rather than against either
-figure.
+The register rows are the router's least period of the layout's functional
+register paths, read as the view was written, and include the 26 ps of setup
+uncertainty. Every view lies below the 853.3 ps core period. The port budgets,
+not the registers, hold the top at 853.3 ps: they are fixed times and do not
+scale with the period, so time the block's arcs at your period rather than
+against the minimum period.
 
 ``hornby_xbr_parasitics.tcl`` reads the top's SPEF and then the tile's SPEF once
 for each tile, by its instance path (``read_spef -path u_tile0``). Run it from
@@ -373,10 +381,17 @@ Target                    Check
 ``views-check-lib``       Each Liberty view against the timing of its netlist and
                           SPEF at the same corner, port by port, on the worst setup
                           and hold slack with every port delay counted from the
-                          clock's edge. The view may show at most 5 ps more or less
+                          clock's edge and the scan data paths left out on both
+                          sides. The view may show at most 5 ps more or less
                           slack than the layout. The top's reset
                           pins, timed by ``set_max_delay -ignore_clock_latency``, are
-                          left out.
+                          left out. The minimum period that the view states at each
+                          clock port may not lie above that clock's period.
+``views-check-scan-data`` The functional views' exception on a small block whose
+                          lockup latch drives only a scan input and ``scan_out``:
+                          afterwards no timed path may end at a scan input or at the
+                          latch. Its bad case, a latch that also drives a flop's
+                          functional input, must stop the session.
 ``views-check-sdc``       Each SDC file read with its corner's cells, the hand-off
                           netlist and SPEF in a session that sources nothing else:
                           no ``source`` line and no call of ``at_mean_arrival``,
@@ -491,7 +506,7 @@ What is not signed off
 
 Both levels are judged by the sign-off command, and only its SIGNOFF PASS is
 signed off. The release run's verdicts and the open items with their figures
-are in the README, section Release 1.6. These parts of the hand-off rest on the
+are in the README, section Release 1.7. These parts of the hand-off rest on the
 project's own checks or stay open:
 
 - The tile's busiest 1.25 ns shift window. The sign-off command takes power

@@ -55,4 +55,5 @@ T14    xbr_tile      routed repair, sign-off     +49.1     0          +4.2      
 R7     both          release 1.6, top figures    +0.0      0          +5.1       0              0         4,701
 P19    hornby_xbr    routed, whole sign-off      +0.0      0          +4.7       0              0         4,684
 R8     both          release 1.7, top figures    +0.0      0          +4.7       0              0         4,684
+V2     both          timing views, scan data     -         -          -          -              -         -
 ====== ============= =========================== ========= ========== ========== ============== ========= ==========
