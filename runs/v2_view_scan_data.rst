@@ -116,6 +116,12 @@ The two 'tool:' rows were tried again with the sign-off command's version 1.6d o
 
     error run: the workload's window, 1910.01 to 1911.26 ns, holds no whole cycle
 
+CI
+--
+
+CI (``.ci/run`` with an empty ``HOME``) in a clean clone of commit ``93d46ae``, which holds this record's
+figures, passed in 426 s: 11 passed, 0 failed.
+
 Not done
 --------
 
